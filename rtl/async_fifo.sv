@@ -1,9 +1,12 @@
 module async_fifo #(
   parameter int WIDTH = 64,
-  parameter int DEPTH_LOG2 = 3
+  parameter int DEPTH_LOG2 = 3,
+  // 1: each storage entry has its own clock gate, opened only by a write into that entry
+  parameter bit GATED_STORAGE = 0
 ) (
   // write side
   input  logic             wr_clk,
+  input  logic             test_enable,
   input  logic             wr_flush,
   input  logic             wr_push,
   input  logic [WIDTH-1:0] wr_data,
@@ -49,9 +52,30 @@ module async_fifo #(
   assign wr_used = wr_pointer - rd_pointer_at_wr;
   assign wr_full = wr_used[DEPTH_LOG2];
 
-  always_ff @(posedge wr_clk) begin
-    if (wr_push && !wr_full) begin
-      storage[wr_pointer[DEPTH_LOG2-1:0]] <= wr_data;
+  logic write;
+  assign write = wr_push && !wr_full;
+
+  if (GATED_STORAGE) begin : g_gated_storage
+    // write-enable clock gating: an entry takes a clock edge only when it is written, or in test mode
+    for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+      logic entry_write;
+      logic entry_clk;
+      assign entry_write = write && (wr_pointer[DEPTH_LOG2-1:0] == DEPTH_LOG2'(entry));
+      clock_gate u_gate (
+        .clk         (wr_clk),
+        .enable      (entry_write),
+        .test_enable (test_enable),
+        .gated_clk   (entry_clk)
+      );
+      always_ff @(posedge entry_clk) begin
+        storage[entry] <= wr_data;
+      end
+    end
+  end else begin : g_storage
+    always_ff @(posedge wr_clk) begin
+      if (write) begin
+        storage[wr_pointer[DEPTH_LOG2-1:0]] <= wr_data;
+      end
     end
   end
 
@@ -59,7 +83,7 @@ module async_fifo #(
     if (wr_flush) begin
       wr_pointer <= '0;
       wr_pointer_gray <= '0;
-    end else if (wr_push && !wr_full) begin
+    end else if (write) begin
       wr_pointer <= wr_pointer + 1'b1;
       wr_pointer_gray <= to_gray(wr_pointer + 1'b1);
     end

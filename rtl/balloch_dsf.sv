@@ -203,6 +203,7 @@ module balloch_dsf #(
   desc_intake u_desc_intake (
     .clk_core             (clk_core),
     .clk_fab              (clk_fab),
+    .test_mode            (test_mode),
     .core_reset           (core_reset),
     .fab_down             (fab_down),
     .fab_stop             (fab_stop),
@@ -334,6 +335,7 @@ module balloch_dsf #(
     .clk_segment        (clk_segment),
     .clk_stage_read     (clk_stage_read),
     .clk_fab            (clk_fab),
+    .test_mode          (test_mode),
     .core_stop          (core_stop),
     .core_reset         (core_reset),
     .fab_down           (fab_down),

@@ -1,6 +1,7 @@
 module desc_intake (
   input  logic clk_core,
   input  logic clk_fab,
+  input  logic test_mode,
 
   // reset state
   input  logic core_reset,
@@ -47,10 +48,12 @@ module desc_intake (
   assign desc_push = tm_desc_valid & tm_desc_ready;
 
   async_fifo #(
-    .WIDTH      (64),
-    .DEPTH_LOG2 (3)
+    .WIDTH         (64),
+    .DEPTH_LOG2    (3),
+    .GATED_STORAGE (1'b1)
   ) u_desc_fifo (
-    .wr_clk   (clk_fab),
+    .wr_clk      (clk_fab),
+    .test_enable (test_mode),
     .wr_flush (fab_reset | core_down),
     .wr_push  (desc_push),
     .wr_data  (tm_desc_data),
@@ -99,6 +102,8 @@ module desc_intake (
     .DEPTH_LOG2 (2)
   ) u_credit_fifo (
     .wr_clk   (clk_core),
+    // storage without clock gates
+    .test_enable (1'b0),
     .wr_flush (flush_core),
     .wr_push  (credit_push),
     .wr_data  (credit_port),

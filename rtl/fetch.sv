@@ -217,6 +217,8 @@ module fetch
     .DEPTH_LOG2 (3)
   ) u_request_fifo (
     .wr_clk   (clk_segment),
+    // storage without clock gates, behind the segment region's gate
+    .test_enable (1'b0),
     .wr_flush (fifo_flush),
     .wr_push  (push_valid && !fifo_flush),
     .wr_data  (push_data),

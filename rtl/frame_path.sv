@@ -5,6 +5,7 @@ module frame_path
   input  logic        clk_segment,
   input  logic        clk_stage_read,
   input  logic        clk_fab,
+  input  logic        test_mode,
   input  logic        core_stop,
   input  logic        core_reset,
   input  logic        fab_down,
@@ -210,6 +211,7 @@ module frame_path
 
   staging u_staging (
     .clk_fab            (clk_fab),
+    .test_mode          (test_mode),
     .clk_segment        (clk_segment),
     .clk_stage_read     (clk_stage_read),
     .core_reset         (core_reset),

@@ -1,5 +1,6 @@
 module staging (
   input  logic         clk_fab,
+  input  logic         test_mode,
   input  logic         clk_segment,
   input  logic         clk_stage_read,
   input  logic         core_reset,
@@ -34,7 +35,17 @@ module staging (
   assign fab_flush = fab_reset || core_down;
   assign accept = tm_read_data_valid && !fab_quiet && !fab_stop && !fab_flush;
 
-  always_ff @(posedge clk_fab) begin
+  // write-enable clock gating: the write counters take a clock edge only on an accepted return or a flush
+  logic count_clk;
+
+  clock_gate u_count_gate (
+    .clk         (clk_fab),
+    .enable      (accept || fab_flush),
+    .test_enable (test_mode),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
     for (int port = 0; port < 16; port++) begin
       logic [9:0] next_count;
       next_count = fab_count[port] + 10'd1;
