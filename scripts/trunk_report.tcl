@@ -31,8 +31,8 @@ proc output_net {cell} {
   get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]
 }
 
-# clock pins below a net, through buffers and inverters
-proc tree_sinks {net} {
+# clock pins below a net, through buffers and inverters, and with through_gates set also through clock gates
+proc tree_sinks {net {through_gates 0}} {
   set sinks {}
   set nets [list $net]
   while {[llength $nets]} {
@@ -41,6 +41,8 @@ proc tree_sinks {net} {
       set cell [get_cells -of_objects $pin]
       if {[regexp {^(BUF|INV|CKINV)} [get_property $cell ref_name]]} {
         lappend nets [output_net $cell]
+      } elseif {$through_gates && [string match ICG* [get_property $cell ref_name]]} {
+        lappend nets [get_nets -of_objects [get_pins [get_full_name $cell]/GCLK]]
       } else {
         lappend sinks $pin
       }
@@ -126,8 +128,9 @@ dict for {name entry} $regions {
     [tcl::mathfunc::min {*}$arrivals] [mean $arrivals] [tcl::mathfunc::max {*}$arrivals]]
 }
 
-set csr_pins [tree_sinks [output_net $csr_root]]
-set fab_pins [tree_sinks [output_net $fab_root]]
+# the fab tree's storage gates are passed through, so that their registers count as fab leaves
+set csr_pins [tree_sinks [output_net $csr_root] 1]
+set fab_pins [tree_sinks [output_net $fab_root] 1]
 dict set domain_leaves csr_clk [late $csr_pins]
 dict set domain_leaves fab_clk [late $fab_pins]
 
