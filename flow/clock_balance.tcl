@@ -7,8 +7,9 @@ proc output_net {cell} {
 
 set ::balance_buffers {}
 
-# register and macro clock pins below a net, through the tree's buffers and inverters
-proc tree_sinks {net} {
+# register and macro clock pins below a net, through the tree's buffers and inverters, and with through_gates set
+# also through clock gates
+proc tree_sinks {net {through_gates 1}} {
   set sinks {}
   set nets [list $net]
   while {[llength $nets]} {
@@ -17,6 +18,8 @@ proc tree_sinks {net} {
       set cell [get_cells -of_objects $pin]
       if {[regexp {^(BUF|INV|CKINV)} [get_property $cell ref_name]]} {
         lappend nets [get_full_name [output_net $cell]]
+      } elseif {$through_gates && [string match ICG* [get_property $cell ref_name]]} {
+        lappend nets [get_full_name [get_nets -of_objects [get_pins [get_full_name $cell]/GCLK]]]
       } else {
         lappend sinks $pin
       }
@@ -184,6 +187,31 @@ foreach net $::region_nets {
   puts [format "clock balance: %-12s %2d delay buffers, centre %.1f ps" $net $added $centre]
 }
 
+# storage gates on the fab tree
+# A gate's registers come later than the fab registers without a gate, by the gate and its own tree. Each gate gets
+# a buffer ahead of its clock pin, hung from the fab tree level that brings its registers nearest to the others.
+set fab_direct [lmap pin [tree_sinks $::fab_net 0] { expr {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]] ? [continue] : $pin} }]
+set fab_direct_centre [midpoint [late_arrivals $fab_direct]]
+puts [format "clock balance: %d fab registers without a gate, late arrival %.1f to %.1f ps" [llength $fab_direct] \
+  [tcl::mathfunc::min {*}[late_arrivals $fab_direct]] [tcl::mathfunc::max {*}[late_arrivals $fab_direct]]]
+foreach gated_net $::fab_gated_nets {
+  set gate [driver_of_net $gated_net]
+  set clock_pin [get_pins [get_full_name $gate]/CLK]
+  set lead [expr {[midpoint [late_arrivals [tree_sinks $gated_net]]] - $fab_direct_centre}]
+  set goal [expr {[get_property $clock_pin arrival_max_rise] - $lead}]
+  set leaf [get_full_name [get_nets -of_objects $clock_pin]]
+  lassign [centre_of $block $gate] gate_x gate_y
+  insert_buffer -load_pins [list [get_full_name $clock_pin]] -buffer_cell BUFx6f_ASAP7_75t_L \
+    -location [list [expr {double($gate_x) / $dbu}] [expr {double($gate_y) / $dbu}]] -buffer_name clock_gate_feed -net_name clock_gate_feed
+  set buffer [driver_of_net [get_nets -of_objects $clock_pin]]
+  lassign [hang_buffer $buffer $leaf $::fab_net $clock_pin $goal 0 1] net error
+  lappend ::balance_buffers [get_full_name $buffer]
+  estimate_parasitics -placement
+  set arrivals [late_arrivals [tree_sinks $gated_net]]
+  puts [format "clock balance: %s on %s, registers %.1f to %.1f ps" [get_full_name $gate] $net \
+    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+}
+
 # macro clock pins back on their region's tree
 # Each macro gets its own buffer beside its clock pin, fed from the tree level whose arrival brings the pin
 # nearest to the insertion target (for fab_clk, to its registers), because a far leaf or the pin's load alone would make it late.
@@ -244,7 +272,7 @@ proc tree_cells {net} {
   }
   return $cells
 }
-foreach net [concat $::region_nets $::csr_net $::fab_net] {
+foreach net [concat $::region_nets $::csr_net $::fab_net $::fab_gated_nets] {
   foreach cell [tree_cells $net] {
     set_dont_touch $cell
   }
@@ -386,21 +414,34 @@ detailed_placement
 
 # shift mode hold
 # Shift mode clocks every register from scan_clk, where ports and chain heads see other arrivals than in functional
-# mode, so hold is repaired there as well, with no margin beyond the constraints' own. Outputs are left out for this
-# repair only, because csr_clk_out carries the clock itself in shift mode and no buffer can mend it. Setup is then
-# repaired again in functional mode, where the new hold cells may have taken too much.
-read_sdc [file join [file dirname $::env(FUNCTIONAL_SDC)] shift.sdc]
-set_propagated_clock [all_clocks]
-set_false_path -hold -to [all_outputs]
-estimate_parasitics -placement
-repair_timing -hold -hold_margin 0
-delete_clock [get_clocks scan_clk]
-read_sdc $::env(FUNCTIONAL_SDC)
-set_propagated_clock [all_clocks]
-unset_case_analysis [get_ports scan_en]
+# mode, so hold (and removal at the reset synchronizers) is repaired there as well, with the same margin as in
+# functional mode, since the wires of global routing still come. Outputs are left out for this repair only, because
+# csr_clk_out carries the clock itself in shift mode and no buffer can mend it. Setup is then repaired again in
+# functional mode, keeping every buffer: removal took away the hold buffers of this repair and the buffers of input
+# ports (sign-off run signoff-2).
+proc shift_hold_repair {} {
+  read_sdc [file join [file dirname $::env(FUNCTIONAL_SDC)] shift.sdc]
+  set_propagated_clock [all_clocks]
+  set_false_path -hold -to [all_outputs]
+  estimate_parasitics -placement
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+  with_output_to_variable text { report_worst_slack -min -digits 1 }
+  puts "clock balance: shift mode, [string trim $text]"
+  delete_clock [get_clocks scan_clk]
+  read_sdc $::env(FUNCTIONAL_SDC)
+  set_propagated_clock [all_clocks]
+  unset_case_analysis [get_ports scan_en]
+}
+shift_hold_repair
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup
+repair_timing -setup -skip_buffer_removal
+detailed_placement
+# the setup repair may have sized cells on shift paths, so hold is repaired once more in both modes
+shift_hold_repair
+detailed_placement
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -153,6 +153,11 @@ lassign [port_location $block fab_clk] fab_x fab_y
 move_to [odb_inst $fab_root] $fab_x [expr {double([$core yMax]) / $dbu - 2 * $row_height}]
 set fab_net [get_nets -of_objects [get_pins -of_objects $fab_root -filter "direction == output"]]
 
+# write-enable gates of the fab-side storage hang on the fab tree, and each gets a tree of its own
+set fab_gates [get_cells -quiet -of_objects [input_loads $fab_net] -filter "ref_name =~ ICG*"]
+set ::fab_gated_nets [lmap gate [lsort [names $fab_gates]] { get_full_name [get_nets -of_objects [get_pins $gate/GCLK]] }]
+puts "clock trunk: [llength $::fab_gated_nets] storage gates on the fab tree"
+
 # region roots, kept for the balancing after the tree
 set ::region_nets {}
 foreach gate [lsort [names $gates]] {
@@ -186,6 +191,6 @@ foreach name $::clock_cluster {
 }
 
 # one leaf tree a region, on LVT buffers
-set ::env(CTS_ARGS) [list -clk_nets [concat $::region_nets $::csr_net $::fab_net] \
+set ::env(CTS_ARGS) [list -clk_nets [concat $::region_nets $::csr_net $::fab_net $::fab_gated_nets] \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -max_slew 70 -max_skew 30]

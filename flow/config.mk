@@ -44,6 +44,9 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export HOLD_SLACK_MARGIN = 10
+# Repairs keep every buffer: removing them took the buffers of input ports and the shift-mode hold buffers away
+# (sign-off run signoff-2).
+export SKIP_BUFFER_REMOVAL = 1
 
 # clock tree
 export FUNCTIONAL_SDC = $(PROJECT_DIR)/constraints/func.sdc
