@@ -19,7 +19,7 @@ SLOW_LIBS := $(foreach vt,LVT RVT SLVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7
   $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_2048x39 fakeregfile_128x64,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 
 FLOOR_HOOKS := flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/tapcell.tcl flow/pdn.tcl
-PLACE_HOOKS := flow/config.mk flow/scan_stitch.tcl flow/pin_place.tcl flow/dont_use.tcl flow/place_checks.tcl constraints/func.sdc
+PLACE_HOOKS := flow/config.mk flow/scan_stitch.tcl flow/pin_place.tcl flow/place_repair.tcl flow/place_checks.tcl constraints/func.sdc
 
 # The kit's barred cells, less the SDFH scan flops that repair may size, with every flop kept LVT. The platform overwrites a list set in flow/config.mk, so it is given here.
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* ICG* SDFL* DFFHQx4* \
@@ -324,7 +324,7 @@ doc/images/balloch_dsf_routed.png: $(STAMPS)/picture_routed.sha
 # design and bench
 bench:
 	mkdir -p build/ci
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/ci/bench > build/ci/bench.log 2>&1; \
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/ci/bench > build/ci/bench.log 2>&1; \
 	  status=$$?; tail -1 build/ci/bench.log; test $$status -eq 0
 
 # continuous integration: each step runs whatever the one before left, and a step that can't run fails

@@ -414,17 +414,35 @@ detailed_placement
 
 # shift mode hold
 # Shift mode clocks every register from scan_clk, where ports and chain heads see other arrivals than in functional
-# mode, so hold (and removal at the reset synchronizers) is repaired there as well, with the same margin as in
-# functional mode, since the wires of global routing still come. Outputs are left out for this repair only, because
-# csr_clk_out carries the clock itself in shift mode and no buffer can mend it. Setup is then repaired again in
-# functional mode, keeping every buffer: removal took away the hold buffers of this repair and the buffers of input
-# ports (sign-off run signoff-2).
+# mode, so hold is repaired there as well, with the same margin as in functional mode, since the wires of global
+# routing still come. csr_clk_out is left out, because it carries the clock itself in shift mode and no buffer can
+# mend it. Setup is then repaired again in functional mode, keeping every buffer: removal took away the hold buffers
+# of this repair and the buffers of input ports (sign-off run signoff-2).
+# Hold repair leaves removal checks alone, so a reset pin that misses its removal margin gets delay buffers ahead of
+# it. Its margin is twice the hold margin, because the divider's reset synchronizer read -4.3 ps at FF after the tree and -9.2 ps
+# on the routed design (route-3).
 proc shift_hold_repair {} {
   read_sdc [file join [file dirname $::env(FUNCTIONAL_SDC)] shift.sdc]
   set_propagated_clock [all_clocks]
-  set_false_path -hold -to [all_outputs]
+  # the functional constraints' hold exception on the reset pins would still hide their removal checks
+  unset_path_exceptions -hold -from [get_ports {core_rst_n fab_rst_n csr_rst_n}]
+  set_false_path -hold -to [get_ports csr_clk_out]
   estimate_parasitics -placement
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+  set removal_margin [expr {2 * $::env(HOLD_SLACK_MARGIN)}]
+  foreach pin [get_pins -quiet -of_objects [all_registers] -filter "direction == input"] {
+    if {![regexp {/(RESETN|SETN)$} [get_full_name $pin]]} continue
+    set added 0
+    while {[get_property $pin slack_min] < $removal_margin && $added < 6} {
+      insert_buffer -load_pins [list [get_full_name $pin]] -buffer_cell BUFx2_ASAP7_75t_L \
+        -buffer_name removal_delay -net_name removal_delay
+      estimate_parasitics -placement
+      incr added
+    }
+    if {$added} {
+      puts [format "clock balance: %s, %d removal delay buffers, slack %.1f ps" [get_full_name $pin] $added [get_property $pin slack_min]]
+    }
+  }
   with_output_to_variable text { report_worst_slack -min -digits 1 }
   puts "clock balance: shift mode, [string trim $text]"
   delete_clock [get_clocks scan_clk]

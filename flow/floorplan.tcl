@@ -38,6 +38,11 @@ set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set height [expr {max(sqrt($core_area / $aspect), $least_height)}]
 set height [expr {ceil($height / $row_height) * $row_height}]
 set width [expr {ceil($aspect * $height / $site_width) * $site_width}]
+puts [format "floorplan: %.3f x %.3f um from the cell area" $width $height]
+
+# The outline was sized so at RTL freeze and stays fixed from then on, whatever later changes do to the cell area.
+set width 244.404
+set height 195.480
 
 set die_width [expr {$width + 2 * $margin}]
 set die_height [expr {$height + 2 * $margin}]

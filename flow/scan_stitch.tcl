@@ -134,12 +134,7 @@ foreach chain $chains {
     odb::dbInst_destroy $driver
     odb::dbNet_destroy $old_net
   }
-  # a buffer between the gate and the port, so that the port meets no logic
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "scan_out_buffer_$index"]
-  [$buffer findITerm A] connect [gate $block "scan_out_gate_$index" $net]
-  set port_net [odb::dbNet_create $block "scan_out_port_$index"]
-  [$buffer findITerm Y] connect $port_net
-  $scan_out connect $port_net
+  $scan_out connect [gate $block "scan_out_gate_$index" $net]
   puts "scan: chain $index on $clock, [llength $order] flops, [[lindex $order 0] getName] to [[lindex $order end] getName]"
   incr index
 }
