@@ -114,7 +114,7 @@ $(STAMPS)/eco.sha: $(BUILD)/route/balloch_dsf.def flow/eco_route.tcl
 eco: $(BUILD)/eco/balloch_dsf.def
 $(BUILD)/eco/balloch_dsf.def: $(STAMPS)/eco.sha
 	rm -rf $(@D) && mkdir -p $(@D)
-	ROUTED_ODB=$(RESULTS)/5_route_detailed.odb DRC_REPORT=$(BUILD)/route/drc.rpt ECO_DRC_REPORT=$(abspath $(@D))/drc.rpt \
+	LIB_FILES='$(SLOW_LIBS)' ROUTED_ODB=$(RESULTS)/5_route_detailed.odb DRC_REPORT=$(BUILD)/route/drc.rpt ECO_DRC_REPORT=$(abspath $(@D))/drc.rpt \
 	  ECO_ODB=$(RESULTS)/5_route.odb $(call run_layout_script,flow/eco_route.tcl) > $(@D)/eco.log 2>&1 || (tail -20 $(@D)/eco.log; false)
 	grep -E '^eco:|violations are left|Number of violations = ' $(@D)/eco.log | tail -6
 	$(call write_def,$(RESULTS)/5_route.odb,$@)

@@ -1,5 +1,7 @@
+foreach library $::env(LIB_FILES) { read_liberty $library }
 read_db $::env(ROUTED_ODB)
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 # signal nets that a router's report names
 proc reported_nets {report} {
@@ -12,13 +14,7 @@ proc reported_nets {report} {
   return $names
 }
 
-# Each round takes the wires of the named nets away, and the router lays them anew around the rest, which it leaves
-# in place. A marker can move to a neighbouring pin, so a few rounds are allowed.
-set report $::env(DRC_REPORT)
-for {set round 1} {$round <= 3} {incr round} {
-  set names [reported_nets $report]
-  puts "eco: round $round, [llength $names] nets to route again: [join $names {, }]"
-  if {![llength $names]} break
+proc route_again {block names report} {
   global_route -start_incremental
   foreach name $names {
     set net [$block findNet $name]
@@ -27,9 +23,66 @@ for {set round 1} {$round <= 3} {incr round} {
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   }
   global_route -end_incremental
-  set report [file rootname $::env(ECO_DRC_REPORT)]_$round.rpt
   detailed_route -output_drc $report -verbose 1
   file copy -force $report $::env(ECO_DRC_REPORT)
 }
 
+# Each round takes the wires of the named nets away, and the router lays them anew around the rest, which it leaves
+# in place. A marker can move to a neighbouring pin, so a few rounds are allowed.
+set report $::env(DRC_REPORT)
+for {set round 1} {$round <= 3} {incr round} {
+  set names [reported_nets $report]
+  puts "eco: round $round, [llength $names] nets to route again: [join $names {, }]"
+  if {![llength $names]} break
+  set report [file rootname $::env(ECO_DRC_REPORT)]_$round.rpt
+  route_again $block $names $report
+}
+
+# buffers beside macro pins
+# A net still named after the rounds met a macro pin whose access the router could not clear (route-5: net730 shorted
+# to the staging regfile's VSS beside wdata_in[19]). It gets a buffer 2 um out from that pin in the pin channel, so that
+# its last wire is short and comes straight in along the pin's row.
+set names [reported_nets $report]
+if {[llength $names]} {
+  set fillers {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(FILLER|DECAP)} $master] && $master ni $fillers} { lappend fillers $master }
+  }
+  remove_fillers
+  set placed {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      lappend placed $inst
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  set touched $names
+  foreach name $names {
+    foreach pin [get_pins -of_objects [get_nets $name] -filter "direction == input"] {
+      if {![get_property [get_cells -of_objects $pin] is_macro]} continue
+      set iterm [sta::sta_to_db_pin $pin]
+      lassign [$iterm getAvgXY] found x y
+      set box [[$iterm getInst] getBBox]
+      set outward [expr {$x < ([$box xMin] + [$box xMax]) / 2 ? -2.0 : 2.0}]
+      set buffer [insert_buffer -load_pins [list [get_full_name $pin]] -buffer_cell BUFx2_ASAP7_75t_R \
+        -location [list [expr {double($x) / $dbu + $outward}] [expr {double($y) / $dbu}]] -buffer_name eco_pin -net_name eco_pin]
+      lappend touched [get_full_name [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]]
+      puts "eco: [get_full_name $pin] gets buffer [get_full_name $buffer]"
+    }
+  }
+  detailed_placement
+  foreach inst $placed {
+    $inst setPlacementStatus PLACED
+  }
+  global_connect
+  set report [file rootname $::env(ECO_DRC_REPORT)]_buffers.rpt
+  route_again $block $touched $report
+  filler_placement $fillers
+}
+
+set left [reported_nets $report]
+if {[llength $left]} {
+  utl::error FLW 921 "eco: [llength $left] nets still have violations: [join $left {, }]"
+}
 write_db $::env(ECO_ODB)
