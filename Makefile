@@ -109,14 +109,15 @@ $(BUILD)/route/balloch_dsf.def: $(STAMPS)/route.sha
 	cp $(ORFS_WORK)/reports/asap7/balloch_dsf/base/5_route_drc.rpt $(@D)/drc.rpt
 	$(call write_def,$(RESULTS)/5_route.odb,$@)
 
-# ECO on the routed database: nets that the router's report still names are routed again
-$(STAMPS)/eco.sha: $(BUILD)/route/balloch_dsf.def flow/eco_route.tcl
+# ECO on the routed database: nets that the router's report still names are routed again, and register inputs
+# short of shift-mode hold at FF get delay buffers
+$(STAMPS)/eco.sha: $(BUILD)/route/balloch_dsf.def flow/eco_route.tcl constraints/shift.sdc
 eco: $(BUILD)/eco/balloch_dsf.def
 $(BUILD)/eco/balloch_dsf.def: $(STAMPS)/eco.sha
 	rm -rf $(@D) && mkdir -p $(@D)
-	LIB_FILES='$(SLOW_LIBS)' ROUTED_ODB=$(RESULTS)/5_route_detailed.odb DRC_REPORT=$(BUILD)/route/drc.rpt ECO_DRC_REPORT=$(abspath $(@D))/drc.rpt \
+	LIB_FILES='$(FAST_LIBS)' SHIFT_SDC=constraints/shift.sdc PLATFORM_DIR=$(PLATFORM_DIR) ROUTED_ODB=$(RESULTS)/5_route_detailed.odb DRC_REPORT=$(BUILD)/route/drc.rpt ECO_DRC_REPORT=$(abspath $(@D))/drc.rpt \
 	  ECO_ODB=$(RESULTS)/5_route.odb $(call run_layout_script,flow/eco_route.tcl) > $(@D)/eco.log 2>&1 || (tail -20 $(@D)/eco.log; false)
-	grep -E '^eco:|violations are left|Number of violations = ' $(@D)/eco.log | tail -6
+	grep -E '^eco:' $(@D)/eco.log | tail -12
 	$(call write_def,$(RESULTS)/5_route.odb,$@)
 
 # final database, DEF and merged GDS for sign-off

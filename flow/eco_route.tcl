@@ -14,6 +14,31 @@ proc reported_nets {report} {
   return $names
 }
 
+# rows opened for new cells: fillers out, every placed cell held where it stands
+proc open_rows {block} {
+  set ::fillers {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(FILLER|DECAP)} $master] && $master ni $::fillers} { lappend ::fillers $master }
+  }
+  remove_fillers
+  set ::held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      lappend ::held $inst
+      $inst setPlacementStatus LOCKED
+    }
+  }
+}
+
+proc close_rows {} {
+  detailed_placement
+  foreach inst $::held {
+    $inst setPlacementStatus PLACED
+  }
+  global_connect
+}
+
 proc route_again {block names report} {
   global_route -start_incremental
   foreach name $names {
@@ -29,34 +54,26 @@ proc route_again {block names report} {
 
 # Each round takes the wires of the named nets away, and the router lays them anew around the rest, which it leaves
 # in place. A marker can move to a neighbouring pin, so a few rounds are allowed.
-set report $::env(DRC_REPORT)
-for {set round 1} {$round <= 3} {incr round} {
-  set names [reported_nets $report]
-  puts "eco: round $round, [llength $names] nets to route again: [join $names {, }]"
-  if {![llength $names]} break
-  set report [file rootname $::env(ECO_DRC_REPORT)]_$round.rpt
-  route_again $block $names $report
+proc drc_rounds {block report stage} {
+  for {set round 1} {$round <= 3} {incr round} {
+    set names [reported_nets $report]
+    puts "eco: $stage round $round, [llength $names] nets to route again: [join $names {, }]"
+    if {![llength $names]} break
+    set report [file rootname $::env(ECO_DRC_REPORT)]_${stage}_$round.rpt
+    route_again $block $names $report
+  }
+  return $report
 }
 
 # buffers beside macro pins
 # A net still named after the rounds met a macro pin whose access the router could not clear (route-5: net730 shorted
 # to the staging regfile's VSS beside wdata_in[19]). It gets a buffer 2 um out from that pin in the pin channel, so that
 # its last wire is short and comes straight in along the pin's row.
-set names [reported_nets $report]
-if {[llength $names]} {
-  set fillers {}
-  foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {[regexp {^(FILLER|DECAP)} $master] && $master ni $fillers} { lappend fillers $master }
-  }
-  remove_fillers
-  set placed {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      lappend placed $inst
-      $inst setPlacementStatus LOCKED
-    }
-  }
+proc pin_buffers {block report} {
+  set dbu [$block getDbUnitsPerMicron]
+  set names [reported_nets $report]
+  if {![llength $names]} { return $report }
+  open_rows $block
   set touched $names
   foreach name $names {
     foreach pin [get_pins -of_objects [get_nets $name] -filter "direction == input"] {
@@ -71,14 +88,61 @@ if {[llength $names]} {
       puts "eco: [get_full_name $pin] gets buffer [get_full_name $buffer]"
     }
   }
-  detailed_placement
-  foreach inst $placed {
-    $inst setPlacementStatus PLACED
-  }
-  global_connect
-  set report [file rootname $::env(ECO_DRC_REPORT)]_buffers.rpt
+  close_rows
+  set report [file rootname $::env(ECO_DRC_REPORT)]_pins.rpt
   route_again $block $touched $report
-  filler_placement $fillers
+  filler_placement $::fillers
+  return $report
+}
+
+set report [drc_rounds $block $::env(DRC_REPORT) route]
+set report [pin_buffers $block $report]
+if {[llength [reported_nets $report]]} {
+  utl::error FLW 922 "eco: nets still have violations: [join [reported_nets $report] {, }]"
+}
+
+# shift-mode hold at FF on the routed wires
+# The tree stage repairs shift-mode hold on estimated wires, and a few port paths still came out short on the routed
+# design (signoff-3: -0.6 ps at FF, phy_frame_port into the pull capture registers). A register input under the
+# flow's hold margin of 10 ps at FF, by this stage's own extraction, gets delay buffers ahead of it.
+set ::clock_tree_built 1
+read_sdc $::env(SHIFT_SDC)
+set_propagated_clock [all_clocks]
+set_false_path -hold -to [get_ports csr_clk_out]
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+set spef [file rootname $::env(ECO_DRC_REPORT)].spef
+write_spef $spef
+read_spef $spef
+set short {}
+foreach pin [get_pins -of_objects [all_registers] -filter "direction == input"] {
+  if {[get_property $pin is_register_clock]} continue
+  if {[get_property $pin slack_min] < 10.0} { lappend short $pin }
+}
+puts "eco: [llength $short] register inputs under the shift-mode hold margin at FF"
+if {[llength $short]} {
+  open_rows $block
+  set touched {}
+  foreach pin $short {
+    set name [get_full_name $pin]
+    set before [get_property $pin slack_min]
+    lappend touched [get_full_name [get_nets -of_objects $pin]]
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    set added 0
+    while {[get_property [get_pins $name] slack_min] < 10.0 && $added < 3} {
+      set buffer [insert_buffer -load_pins [list $name] -buffer_cell BUFx2_ASAP7_75t_R \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name eco_hold -net_name eco_hold]
+      lappend touched [get_full_name [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]]
+      incr added
+    }
+    puts [format "eco: %s, %d hold buffers, slack %.1f to %.1f ps" $name $added $before [get_property [get_pins $name] slack_min]]
+  }
+  close_rows
+  set report [file rootname $::env(ECO_DRC_REPORT)]_hold.rpt
+  route_again $block [lsort -unique $touched] $report
+  filler_placement $::fillers
+  set report [drc_rounds $block $report hold]
+  set report [pin_buffers $block $report]
 }
 
 set left [reported_nets $report]
