@@ -57,9 +57,12 @@ module async_fifo #(
 
   if (GATED_STORAGE) begin : g_gated_storage
     // write-enable clock gating: an entry takes a clock edge only when it is written, or in test mode
+    // Each entry is a register of its own, because a memory with a clock for each word cannot be mapped to flops
+    // by the equivalence flow.
     for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
       logic entry_write;
       logic entry_clk;
+      logic [WIDTH-1:0] word;
       assign entry_write = write && (wr_pointer[DEPTH_LOG2-1:0] == DEPTH_LOG2'(entry));
       clock_gate u_gate (
         .clk         (wr_clk),
@@ -68,8 +71,9 @@ module async_fifo #(
         .gated_clk   (entry_clk)
       );
       always_ff @(posedge entry_clk) begin
-        storage[entry] <= wr_data;
+        word <= wr_data;
       end
+      assign storage[entry] = word;
     end
   end else begin : g_storage
     always_ff @(posedge wr_clk) begin
