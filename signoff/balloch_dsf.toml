@@ -82,5 +82,5 @@ reason = "Gray-coded FIFO and staging pointers and single-bit status flags into 
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_desc_intake.u_desc_fifo.storage", "u_desc_intake.u_credit_fifo.storage", "u_frame_path.u_fetch.u_request_fifo.storage"]
+from = ["u_desc_intake.u_desc_fifo.g_gated_storage.g_entry[0].word", "u_desc_intake.u_desc_fifo.g_gated_storage.g_entry[1].word", "u_desc_intake.u_desc_fifo.g_gated_storage.g_entry[2].word", "u_desc_intake.u_desc_fifo.g_gated_storage.g_entry[3].word", "u_desc_intake.u_desc_fifo.g_gated_storage.g_entry[4].word", "u_desc_intake.u_desc_fifo.g_gated_storage.g_entry[5].word", "u_desc_intake.u_desc_fifo.g_gated_storage.g_entry[6].word", "u_desc_intake.u_desc_fifo.g_gated_storage.g_entry[7].word", "u_desc_intake.u_credit_fifo.storage", "u_frame_path.u_fetch.u_request_fifo.storage"]
 reason = "FIFO words, read only below the synchronized Gray write pointer"
