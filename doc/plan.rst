@@ -455,7 +455,8 @@ the slot-kind shift register, the idle generator, the output register, the
 enable registers, the core read side of the descriptor FIFO, the first two
 stages of the counter event pipeline, and the core-side reset and peer flag
 synchronizers. At idle (no descriptors, every port sending idle frames) only
-this branch, the ``fab_clk`` tree and the ``csr_clk`` tree run. With 4
+this branch, the ``fab_clk`` registers without a storage gate and the
+``csr_clk`` tree run. With 4
 counters per port the gated regions hold about 7,200 flops (slots 3,520,
 counters 2,048, segmentation 1,000, aligner 600) against 400 to 1,000 on the
 ungated branch, 88 to 95% gated. At 2 counters per port the share falls to
@@ -463,6 +464,24 @@ ungated branch, 88 to 95% gated. At 2 counters per port the share falls to
 the plan's estimates. The routed design at 2 counters per port has 94.1% of
 its ``core_clk`` flops behind a regional gate (trunk report of run route-2),
 because segmentation and staging hold far more gated state than estimated.
+
+Fab-side storage gates
+~~~~~~~~~~~~~~~~~~~~~~
+
+The ``fab_clk`` tree carries write-enable clock gates of its own, behind the
+same ``clock_gate`` wrapper. Each of the eight descriptor FIFO entries has a
+gate that opens only for a write into that entry, and the staging write
+counters and their Gray copies (320 flops) have one that opens for an
+accepted read return or a flush. ``test_mode`` forces them on. Their enables
+come from logic in the cycle of the write, so the enable path starts at the
+traffic manager's inputs and is an ordinary full-cycle path.
+
+Each gate has its own tree, which puts its registers later than the 102 fab
+registers without a gate. After the trees are built every gate gets a
+buffer ahead of its clock pin, hung from the fab tree level that brings its
+registers nearest to the others. On the routed design the fab domain spans
+209.9 to 269.3 ps (skew 59.4 ps, run route-3). At idle the 938 fab
+registers then take 0.10 mW at TT instead of 0.95 mW.
 
 ``csr_clk``
 ~~~~~~~~~~~
@@ -666,6 +685,17 @@ core area is then (11,971 + 12,937) / 0.52 = 47,900 um2, and the core is
 die of about 249.4 x 200.3 um. These figures replace the plan's estimate of
 7,000 um2 of cells and a 219 x 175 um core. The outline is fixed at RTL
 freeze.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 204d791. Its synthesis gives 75,568 cells and
+11,891 um2 of standard cells after the scan flop swap, which with the
+12,937 um2 of macros fills 52.0% of a 244.404 x 195.480 um core (1.25:1).
+The die is 248.724 x 199.800 um, with 2.16 um from the core to each edge.
+The floorplan script holds this outline from now on. Any later RTL change
+must name, in its commit, the report, review finding or failing test that
+calls for it.
 
 The translation macro must stand upright, because all 92 of its signal pins
 are on one long face, and it is 166.6 um tall. With a 2 um halo north and

@@ -10,3 +10,6 @@ cts-3,67e2636,clock tree,+14.5,0,+3.1,not routed,not routed,89129,13100,245.052 
 route-2,67e2636,routed and ECO,+12.8,0,+9.1,13 edges over adjusted capacity,0,90428,13208,245.052 x 196.020,layout scripts in the work tree; extracted; 6 router violations cleared by two ECO rounds; shift hold -99.2 ps on 26 ends
 signoff-2,67e2636,sign-off (audit unfinished),+17.8,0,+4.8,13 edges over adjusted capacity,0,90428,13208,245.052 x 196.020,layout of route-2 with the work tree; func setup and hold met at SS TT FF; shift hold -107.1 ps on 25 ends at SS; timing audit still running after 50 min
 sc-1,ab2fe75,sign-off structure and crossings,,,,,,,,245.052 x 196.020,route-2 netlist; structure and crossings pass with the new [[allow]] and [[crossing]] entries
+route-3,70bbd54,routed and ECO,+16.5,0,+9.0,27 congested gcell edges (max 3 H / 1 V),0,,,244.404 x 195.480,RTL of 4594fd2 with fab storage gates; sign-off slack and electrical only: shift output hold -11.7 ps and removal -9.2 ps at FF; 8 scan_out ports without buffer; idle power 17.07%
+route-5,b8cbb96,routed and ECO,+24.4,0,+8.6,13 congested gcell edges (max 3 H / 1 V),0,94123,13473.4,244.404 x 195.480,RTL of 4594fd2; outline fixed; shift output hold and removal repaired; scan_out buffered; ECO cleared net730 at a regfile pin; idle power 17.12%
+signoff-3,b8cbb96,whole sign-off,+24.4,0,-0.6,13 congested gcell edges (max 3 H / 1 V),0,94123,13473.4,244.404 x 195.480,layout of route-5; FAIL: rtl (memory with a clock a word), hold/shift/FF -0.6 ps on 3 ends, stale pending rows; clocks sdc constrained exceptions pass
