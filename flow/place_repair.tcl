@@ -5,14 +5,15 @@ set_dont_use $::env(DONT_USE_CELLS)
 # Timing-driven global placement turns some port buffers into inverter pairs or takes them out (csr_arvalid and
 # csr_wvalid in route-6), and port buffering passes the scan outputs by, since functional mode holds them at 0.
 # Each port that switches gets a buffer of its own here if it lacks one, and every port buffer is held against the
-# repairs to come. test_mode and scan_en are constant in every mode and stay as they are.
+# repairs to come. test_mode and scan_en are constant in every mode and stay as they are, and scan_clk is a clock,
+# whose branches the clock tree stage builds anew.
 proc hold_port_buffer {net} {
   set buffer [insert_buffer -net [get_full_name $net] -buffer_cell BUFx3_ASAP7_75t_R -buffer_name port_buffer -net_name port_net]
   set_dont_touch $buffer
 }
 
 foreach port [all_inputs -no_clocks] {
-  if {[get_full_name $port] in {test_mode scan_en}} continue
+  if {[get_full_name $port] in {test_mode scan_en scan_clk}} continue
   set net [get_nets -quiet -of_objects $port]
   if {$net eq ""} continue
   set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
