@@ -162,13 +162,14 @@ timing: $(BUILD)/final/balloch_dsf.gds
 	done; done; done | tee $(BUILD)/timing/summary.txt
 
 # everything from a clean checkout to GDS, then sign-off and the project's own checks, each run whatever the one before gave
+# The trunk targets are judged on the routed design; the report after the tree (make trunk) is an estimate.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_ARGS ?=
 signoff: $(BUILD)/final/balloch_dsf.gds
 	mkdir -p build/signoff
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out build/signoff/full > build/signoff/full.log 2>&1; \
 	  echo $$? > build/signoff/full.status; tail -1 build/signoff/full.log
-	status=0; for step in check trunk trunk-final four-state "slvt SLVT_DEF=$(BUILD)/final/balloch_dsf.def" \
+	status=0; for step in check trunk-final four-state "slvt SLVT_DEF=$(BUILD)/final/balloch_dsf.def" \
 	  "power-idle POWER_DB=$(RESULTS)/6_final.odb POWER_SPEF=$(BUILD)/final/balloch_dsf.spef" \
 	  "scan-shift SCAN_NETLIST=$(POWER)/netlist.v SCAN_DIR=$(BUILD)/scan_shift_final"; do \
 	  $(MAKE) --no-print-directory $$step || status=1; done; \
