@@ -111,11 +111,12 @@ $(BUILD)/route/balloch_dsf.def: $(STAMPS)/route.sha
 
 # ECO on the routed database: nets that the router's report still names are routed again, and register inputs
 # short of shift-mode hold at FF get delay buffers
-$(STAMPS)/eco.sha: $(BUILD)/route/balloch_dsf.def flow/eco_route.tcl constraints/shift.sdc
+$(STAMPS)/eco.sha: $(BUILD)/route/balloch_dsf.def flow/eco_route.tcl constraints/func.sdc constraints/shift.sdc
 eco: $(BUILD)/eco/balloch_dsf.def
 $(BUILD)/eco/balloch_dsf.def: $(STAMPS)/eco.sha
 	rm -rf $(@D) && mkdir -p $(@D)
-	LIB_FILES='$(FAST_LIBS)' SHIFT_SDC=constraints/shift.sdc PLATFORM_DIR=$(PLATFORM_DIR) ROUTED_ODB=$(RESULTS)/5_route_detailed.odb DRC_REPORT=$(BUILD)/route/drc.rpt ECO_DRC_REPORT=$(abspath $(@D))/drc.rpt \
+	SLOW_LIB_FILES='$(SLOW_LIBS)' FAST_LIB_FILES='$(FAST_LIBS)' FUNCTIONAL_SDC=constraints/func.sdc SHIFT_SDC=constraints/shift.sdc \
+	  PLATFORM_DIR=$(PLATFORM_DIR) ROUTED_ODB=$(RESULTS)/5_route_detailed.odb DRC_REPORT=$(BUILD)/route/drc.rpt ECO_DRC_REPORT=$(abspath $(@D))/drc.rpt \
 	  ECO_ODB=$(RESULTS)/5_route.odb $(call run_layout_script,flow/eco_route.tcl) > $(@D)/eco.log 2>&1 || (tail -20 $(@D)/eco.log; false)
 	grep -E '^eco:' $(@D)/eco.log | tail -12
 	$(call write_def,$(RESULTS)/5_route.odb,$@)

@@ -1,4 +1,6 @@
-foreach library $::env(LIB_FILES) { read_liberty $library }
+define_corners slow fast
+foreach library $::env(SLOW_LIB_FILES) { read_liberty -corner slow $library }
+foreach library $::env(FAST_LIB_FILES) { read_liberty -corner fast $library }
 read_db $::env(ROUTED_ODB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -104,19 +106,34 @@ if {[llength [reported_nets $report]]} {
 # shift-mode hold at FF on the routed wires
 # The tree stage repairs shift-mode hold on estimated wires, and a few port paths still came out short on the routed
 # design (signoff-3: -0.6 ps at FF, phy_frame_port into the pull capture registers). A register input under the
-# flow's hold margin of 10 ps at FF, by this stage's own extraction, gets delay buffers ahead of it.
+# flow's hold margin of 10 ps at FF, by this stage's own extraction, gets delay buffers ahead of it. Each buffer may
+# take up to 25 ps of the input's functional setup slack at SS, and no more buffers go in than that slack allows:
+# two buffers on phy_frame_words[3] had cost 0.8 ps of setup in route-6.
 set ::clock_tree_built 1
-read_sdc $::env(SHIFT_SDC)
-set_propagated_clock [all_clocks]
-set_false_path -hold -to [get_ports csr_clk_out]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 set spef [file rootname $::env(ECO_DRC_REPORT)].spef
 write_spef $spef
 read_spef $spef
-set short {}
+set data_pins {}
 foreach pin [get_pins -of_objects [all_registers] -filter "direction == input"] {
-  if {[get_property $pin is_register_clock]} continue
+  if {![get_property $pin is_register_clock]} { lappend data_pins $pin }
+}
+
+read_sdc $::env(FUNCTIONAL_SDC)
+set_propagated_clock [all_clocks]
+set setup_slack {}
+foreach pin $data_pins {
+  dict set setup_slack [get_full_name $pin] [get_property $pin slack_max]
+}
+
+read_sdc $::env(SHIFT_SDC)
+set_propagated_clock [all_clocks]
+# the functional constraints' hold exception on the reset pins would still hide their removal checks
+unset_path_exceptions -hold -from [get_ports {core_rst_n fab_rst_n csr_rst_n}]
+set_false_path -hold -to [get_ports csr_clk_out]
+set short {}
+foreach pin $data_pins {
   if {[get_property $pin slack_min] < 10.0} { lappend short $pin }
 }
 puts "eco: [llength $short] register inputs under the shift-mode hold margin at FF"
@@ -129,13 +146,15 @@ if {[llength $short]} {
     lappend touched [get_full_name [get_nets -of_objects $pin]]
     lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
     set added 0
-    while {[get_property [get_pins $name] slack_min] < 10.0 && $added < 3} {
+    set setup [dict get $setup_slack $name]
+    while {[get_property [get_pins $name] slack_min] < 10.0 && $added < 3 && $setup - 25.0 * ($added + 1) >= 0} {
       set buffer [insert_buffer -load_pins [list $name] -buffer_cell BUFx2_ASAP7_75t_R \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name eco_hold -net_name eco_hold]
       lappend touched [get_full_name [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]]
       incr added
     }
-    puts [format "eco: %s, %d hold buffers, slack %.1f to %.1f ps" $name $added $before [get_property [get_pins $name] slack_min]]
+    puts [format "eco: %s, %d hold buffers, slack %.1f to %.1f ps, setup slack %.1f ps before" $name $added $before \
+      [get_property [get_pins $name] slack_min] $setup]
   }
   close_rows
   set report [file rootname $::env(ECO_DRC_REPORT)]_hold.rpt
