@@ -102,7 +102,7 @@ that test or run exists and passes.
        flush. The flag is synchronized since S5.
      - core_reset and fab_reset runs (no handshake or request later than
        three fab cycles after the assertion), crossing check in sign-off
-     - closed: both runs pass, and the sign-off crossing check passes on the route-5 netlist (signoff-3)
+     - closed: both runs pass, and the sign-off crossing check passes on the route-6 netlist (signoff-5)
    * - R9
      - A phase output launched by a ``csr_clk`` register reached the fabric
        between 300 and 1,567 ps, so a fabric on ``core_clk`` placed the
@@ -133,7 +133,7 @@ that test or run exists and passes.
        its ten or so cells. The divider is clocked from the trunk at about
        100 ps, outside leaf balancing.
      - trunk report on the first clock tree, at SS
-     - closed: trunk report on route-5, gate outputs 68 to 83 ps, csr leaves at most 361 ps
+     - closed: trunk report on route-6, gate outputs 68 to 75 ps, csr leaves at most 395 ps
    * - S1
      - Closed regions got no clock edge during a reset, so their synchronous
        resets never acted. Slot valid bits stayed random after power-up, a
@@ -188,7 +188,7 @@ that test or run exists and passes.
        clears its state 8 of its own cycles after the stop, once its peers
        have stopped using the crossings.
      - core_reset and fab_reset runs, crossing check in sign-off
-     - closed: both runs pass, and the sign-off crossing check passes on the route-5 netlist (signoff-3)
+     - closed: both runs pass, and the sign-off crossing check passes on the route-6 netlist (signoff-5)
    * - S6
      - A frame start sampled on the same edge as a pull of its port had no
        defined order, so that pull could belong to either frame.

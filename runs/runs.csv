@@ -13,3 +13,6 @@ sc-1,ab2fe75,sign-off structure and crossings,,,,,,,,245.052 x 196.020,route-2 n
 route-3,70bbd54,routed and ECO,+16.5,0,+9.0,27 congested gcell edges (max 3 H / 1 V),0,,,244.404 x 195.480,RTL of 4594fd2 with fab storage gates; sign-off slack and electrical only: shift output hold -11.7 ps and removal -9.2 ps at FF; 8 scan_out ports without buffer; idle power 17.07%
 route-5,b8cbb96,routed and ECO,+24.4,0,+8.6,13 congested gcell edges (max 3 H / 1 V),0,94123,13473.4,244.404 x 195.480,RTL of 4594fd2; outline fixed; shift output hold and removal repaired; scan_out buffered; ECO cleared net730 at a regfile pin; idle power 17.12%
 signoff-3,b8cbb96,whole sign-off,+24.4,0,-0.6,13 congested gcell edges (max 3 H / 1 V),0,94123,13473.4,244.404 x 195.480,layout of route-5; FAIL: rtl (memory with a clock a word), hold/shift/FF -0.6 ps on 3 ends, stale pending rows; clocks sdc constrained exceptions pass
+signoff-4,c387b69,whole sign-off (stopped),-0.8,-0.8,,1 congested gcell edge,0,94264,,244.404 x 195.480,end to end in a fresh clone (route-6); stopped after slack: func setup SS -0.8 ps on start_fits[3] behind two ECO hold buffers; drc ir audit record not run
+route-6,e1bb48c,routed and ECO,+11.7,0,+9.2,1 congested gcell edge,0,94220,13464.7,244.404 x 195.480,RTL of 204d791 (frozen); built end to end in a fresh clone; held port buffers; ECO buffered 134 inputs for shift hold at FF; idle power 18.46%
+signoff-5,e1bb48c,whole sign-off,+11.7,0,+7.9,1 congested gcell edge,0,94220,13464.7,244.404 x 195.480,layout of route-6; SIGNOFF PASS (28 passed); own checks pass but idle power
