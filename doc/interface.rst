@@ -179,10 +179,13 @@ rows from ``address`` on.
 
 The block holds two descriptor slots for each port. The traffic manager holds
 one credit for each slot that it may fill and sends a descriptor only for a
-port for which it holds a credit. A slot is freed after the last fragment of
-its frame has been sent on ``phy_data``, or when the frame is dropped by a
-fab reset, and its credit is then returned by one cycle of
-``tm_desc_credit_valid`` with the port.
+port for which it holds a credit. A slot is freed when the read request for
+the last row of its frame has been issued on the fab side, or when a fab reset
+frees it, and its credit is then returned by one cycle of
+``tm_desc_credit_valid`` with the port. The frame is sent after its slot has
+been freed, from the block's result queue (up to four frames a port), so a
+port holds at most two frames whose rows are not all requested, and at most
+six frames that have not been completely sent.
 
 ``tm_desc_active`` low means that the block holds no credit open. The traffic
 manager discards all its credits when it sees ``tm_desc_active`` low, and
@@ -210,9 +213,12 @@ ports may interleave in any order.
 Each port owns 8 staging rows of 32 bytes. The block issues a request only
 for a staging row that is free, so read returns never need flow control.
 Rows are requested in frame order, frame by frame in the order of the port's
-descriptors. Rows of a fragment that is already open are requested before
-rows of frames that have not started, and at most two prefetch requests (rows
-of frames that have not started) are queued in the whole block at any time.
+descriptors, and a frame's first row is requested only after its lookup and
+translation are done. A refill is a request for a row of a fragment that is
+already open, or for the eighth or a later row of any frame. A prefetch is a
+request for one of the first seven rows of a frame that has not started.
+Refills are requested before prefetches, and at most two prefetch requests
+are queued in the whole block at any time.
 
 PHY adaptation interface
 ------------------------
@@ -347,8 +353,20 @@ Data fragments
 
 Frames of one port are sent in descriptor order, each as one or more
 fragments. A fragment may start only when the port's frame is ready: its
-lookup, translation and FCS correction are done, and either its remaining
-bytes are all staged or the port's 8 staging rows are all filled.
+lookup, translation and FCS correction are done, and one of these holds:
+
+* the frame's remaining bytes are all staged,
+* the port's 8 staging rows are all filled with the frame's rows,
+* the frame has not started, its first 7 rows are staged, and the port's
+  eighth row has been requested or still holds the last row of the frame
+  before it.
+
+A port sends an idle frame only while its next frame is not ready in this
+sense, or as the fill at the end of a downstream frame that the rules below
+ask for. A port stays ready from frame to frame, and sends no other idle
+frame, when it has a backlog of frames, is pulled at most once in every 16
+cycles, the traffic manager sends a descriptor within 40 ns of each credit
+for it, and read returns come within 100 ns.
 
 With *S* bytes left in the downstream frame at the header and *R* bytes of
 the frame left to send, the fragment carries all *R* bytes with LF = 1 when 8
@@ -621,12 +639,13 @@ the return of the request is discarded as described below.
        ``tm_desc_ready``, ``tm_desc_active``, ``tm_desc_credit_valid`` and
        ``tm_read_req_valid`` are low from the edge after the pin falls. The
        port and address outputs are not defined while their valid is low.
-     - Held descriptors stay. A fragment already started is completed to its
-       PLI with zero bytes, its frame is dropped, and its slot is freed. A
-       split frame whose next fragment has not started may be either resumed
-       or dropped. A
-       frame not yet started is fetched again from its first row after the
-       reset.
+     - A fragment already started is completed to its PLI with zero bytes.
+       Every frame whose first row has been requested is dropped, whether it
+       has started or not, and a slot that still holds such a frame is freed.
+       A frame whose first read request had been granted inside the block
+       but had not reached the pins may be either dropped or sent. A frame
+       whose first row has not been requested stays in its slot and is
+       fetched from its first row after the reset.
    * - ``csr_rst_n``
      - Registers return to their reset values and the AXI4-Lite port is
        idle; a transaction in flight is lost.

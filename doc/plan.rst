@@ -19,16 +19,18 @@ Units and data flow
 
 A descriptor arrives on ``fab_clk`` and crosses to ``core_clk`` through the
 descriptor FIFO. It is written into one of its port's two slots, which it
-keeps until the frame's last fragment has been sent. Lookup and translation
+keeps until the read request for the frame's last row has been granted. Lookup and translation
 run on held descriptors in arrival order, one per cycle, and write the
 Port-ID, key index, new TCI and FCS correction term back into the slot.
-Segmentation then takes the frame over. It requests the frame's rows
-from the packet buffer into the port's staging rows, and on each pull decides
+Fetch then requests the frame's rows from the packet buffer into the port's
+staging rows. When the first row is granted, the fields that the send needs
+move into the port's result queue, and segmentation takes the frame over
+from there. On each pull segmentation decides
 whether the word carries an idle frame, a header or data. The pull pipeline
 reads staging, rotates the bytes into place, merges the header, the new TCI
-and the FCS correction, and loads the output register. When the last
-fragment has been sent, the slot is released and its credit is returned to
-the traffic manager.
+and the FCS correction, and loads the output register. When the last row
+has been granted, the slot is released and its credit is returned to the
+traffic manager, while the frame is still being sent from the result queue.
 
 .. list-table:: Units
    :header-rows: 1
@@ -58,6 +60,10 @@ the traffic manager.
      - ``frame_path``, ``xgem_hec``
      - core, ``segment``
      - 4 x fakeram_256x64, about 1,000 flops
+   * - result queue
+     - ``result_queue``
+     - core, ``segment``
+     - 4 entries a port, 64 x 96 flops
    * - fetch issue
      - ``frame_path``
      - fab
@@ -95,11 +101,50 @@ bytes in the aligner. Register access to the lookup banks and the
 translation table shares their read and write path and takes a cycle in
 which no descriptor uses the table.
 
-Because a slot is held until its frame has been sent, two slots per port
-cannot keep a port at line rate when it has an endless backlog of 64-byte
-frames. Such a port reaches about 63% of its line rate and fills the rest
-with idle frames. This revision keeps the release point (design review,
-item S3).
+Slot release and result queue
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A slot is released when the read request for its frame's last row has been
+granted, not when the frame has been sent. Everything that the send still
+needs moves into the port's result queue when the frame's first row is
+granted: the length, queue, Port-ID, key index, new TCI, rewrite flag, FCS
+correction and the staging row of the frame's first byte, 96 bits in all.
+The address stays in the slot, because only fetch uses it. The first row is
+requested only once the slot's lookup, translation and FCS correction are
+done, so an entry is complete when it is written.
+
+The queue depth follows from staging. A frame has at least 64 bytes, so it
+takes at least two of the port's 8 rows, and an entry is freed when the
+frame's last word has left the address stage and its rows have all been
+requested. At most four frames of a port can hold rows at once. For one or
+two cycles after a frame's last pull its rows are already free while its
+entry is not, so a fifth frame may find the queue full. Its first request
+then waits those cycles, which the margin below covers because first rows
+are prefetches. Four entries a port, 64 in all, hold 6,144 flops with their
+write enables.
+
+With the queue, a port has up to six frames in the block: two in slots,
+waiting for staging rows, and four in the queue. For an endless backlog of
+64-byte frames on one port pulled every 16 cycles, each frame is 72 bytes of
+stream, 4.5 words or 72 cycles. The four staged frames cover 288 cycles,
+and a row requested when a row frees is back within the 125.3 ns (156
+cycles) of the loop below. A slot that is released when its frame's last
+row is granted is filled again after the credit, the traffic manager's
+answer, the descriptor crossing and lookup (about 40 cycles with a traffic
+manager that answers within 40 ns), while the other slot's frame still
+waits for rows, so the fetch side never runs dry. Under the old release
+point the same port reached about 63% of its line rate.
+
+A fab reset drops every frame whose first row was requested, started or not,
+because the slot of a frame whose last row was requested no longer holds
+its address. Slots that still hold such a frame are freed. A frame whose
+first row has not been requested stays in its slot and is fetched again.
+
+The queue adds about 15,000 cells and 3,300 um2 of standard cells: the
+entries with their enables, the write multiplexers from a port's two slots
+and the 64-way read multiplexers at the select and address stages. With the
+outline fixed at RTL freeze, starting utilization rises from 52.0% to about
+59%.
 
 Memories
 ~~~~~~~~
@@ -219,9 +264,13 @@ cycles, much faster than a refill returns, so the staging size rests on two
 bounds of the interface specification. The PHY adaptation pulls a port at
 most *k* + 4 times in any 16\ *k* consecutive cycles, and the traffic manager
 returns a row within 100 ns of the request leaving the pins. A fragment
-starts only when its remaining bytes are staged or the port's 8 rows are all
-filled. From then on, every row the fragment still needs is a refill, raised
-when the row eight positions before it is freed.
+starts only when its remaining bytes are staged, or the port's 8 rows are all
+filled with its frame, or, for a frame that has not started, its first 7 rows
+are staged and the port's eighth row has been requested or still holds the
+last row of the frame before. From then on, every row the fragment still
+needs is a refill, raised when the row eight positions before it is freed.
+The eighth and later rows of any frame are refills too, started or not, and
+only the first 7 rows of a frame that has not started are prefetches.
 
 Needed time
 ~~~~~~~~~~~
@@ -246,6 +295,17 @@ to two pulls after the header, and a resumed fragment may start up to 28
 bytes into its first row. The 160-cycle bound holds for every row in every
 case.
 
+The third start condition leaves the frame's eighth row on its way. That row
+was raised no later than the pull that freed its staging row, and that pull
+comes no later than the new frame's header, because the row held the last
+bytes of the frame before. After the header the first 7 rows hold 224 bytes,
+and the header word carries at most 8 of them, so at least 14 more pulls
+come before the word that needs the eighth row, 15 counting the header. The
+burst bound then gives at least 176 cycles (141.5 ns) from the header, or
+from the freeing pull if it came earlier, against the 125.3 ns loop, a
+margin of 16.2 ns. Before this condition, a frame of more than 7 rows waited
+a whole loop at each frame boundary for that row (design review, row S7).
+
 Refill queueing
 ~~~~~~~~~~~~~~~
 
@@ -264,6 +324,14 @@ Note that the simpler bound of one queued refill for each of the 16 ports,
 plus the two prefetches, would give 22.5 ns and leave the loop 5.4 ns short.
 The margin depends on the rate bound above, so the fetch request side must
 not hold refills back, and no register may be added to the loop.
+
+The eighth row of a frame that has not started is normally raised at the
+free of its staging row, like any refill. It is raised later only for a
+frame whose port had a free row when the frame came, and then only after the
+frame's first 7 rows, which pass the two-prefetch limit one at a time. Such
+refills therefore come at most one in 7 requests (8.75 ns), which adds at
+most two requests ahead of any refill at the 9.6 ns peak, within the 11 that
+the loop allows.
 
 Loop time
 ~~~~~~~~~
@@ -310,12 +378,24 @@ bound gives. Beyond the burst bound or the latency bound a data word can
 find its bytes missing, and it is then sent with zero bytes inside the
 promised PLI and sets the port's underrun status, so framing is kept.
 
-The start rule has a cost at frame boundaries. A frame of more than 7 rows
-cannot start until the row freed by its predecessor's last word has been
-refilled, because before that only 7 of the port's rows hold it. A port with
-a backlog of such frames therefore sends idle frames for about one loop time
-at each boundary, about 9 words at line rate with the traffic manager at its
-latency bound.
+At the frame boundaries of a backlogged port the new frame's first 7 rows
+were requested while the frame before was being sent, as its rows freed,
+so the new frame is normally ready when the one before ends. Idle frames are
+then only the fill at the end of a downstream frame.
+
+Workload throughput
+~~~~~~~~~~~~~~~~~~~
+
+With every port backlogged the block sends one word a cycle, 159.25 Gb/s,
+and only headers, padding and the fill at downstream frame ends are not
+payload. The workload's lengths are uniform over 64 to 127 bytes (40% of
+frames), 128 to 511 (30%) and 512 to 1518 (30%), a mean of 438.55 bytes, and
+each frame adds an 8-byte header and 1.50 bytes of padding on average, so
+97.880% of the stream is frame bytes. Each downstream frame, uniform over
+200 to 1500 words (mean 850, 13,600 bytes), splits one frame and adds one
+8-byte header, a further 0.059%. The payload is then 155.78 Gb/s. The fill
+at a downstream frame end is 8 bytes where the last fragment would leave 4
+or 8 bytes, well under 0.1 Gb/s.
 
 Clocks
 ------
