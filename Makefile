@@ -170,7 +170,7 @@ signoff: $(BUILD)/final/balloch_dsf.gds
 	mkdir -p build/signoff
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out build/signoff/full > build/signoff/full.log 2>&1; \
 	  echo $$? > build/signoff/full.status; tail -1 build/signoff/full.log
-	status=0; for step in check trunk-final four-state "slvt SLVT_DEF=$(BUILD)/final/balloch_dsf.def" \
+	status=0; for step in check trunk-final four-state handoff "slvt SLVT_DEF=$(BUILD)/final/balloch_dsf.def" \
 	  "power-idle POWER_DB=$(RESULTS)/6_final.odb POWER_SPEF=$(BUILD)/final/balloch_dsf.spef" \
 	  "scan-shift SCAN_NETLIST=$(POWER)/netlist.v SCAN_DIR=$(BUILD)/scan_shift_final"; do \
 	  $(MAKE) --no-print-directory $$step || status=1; done; \
@@ -297,6 +297,43 @@ SLVT_LIMIT_PCT ?= 32
 slvt: $(SLVT_DEF)
 	tclsh scripts/slvt_share.tcl $(SLVT_DEF) $(SLVT_LIMIT_PCT)
 
+# views for chip integration, from the final routed database
+# Each corner's timing model is written in a session of its own, since with several corners loaded the fast model
+# takes slow clock delays. The models' SDC has no set_driving_cell, which would put the clock ports' driver into every arc.
+.PHONY: handoff
+HANDOFF_DIR ?= $(BUILD)/handoff
+HANDOFF_ODB ?= $(RESULTS)/6_final.odb
+HANDOFF_DEF ?= $(BUILD)/final/balloch_dsf.def
+HANDOFF_GDS ?= $(BUILD)/final/balloch_dsf.gds
+HANDOFF_LEF ?= $(HANDOFF_DIR)/balloch_dsf.lef
+DIE_SIZE := 248.724 199.800
+$(STAMPS)/handoff.sha: $(HANDOFF_GDS) $(HANDOFF_DEF) $(HANDOFF_ODB) constraints/func.sdc constraints/shift.sdc \
+  scripts/handoff_views.tcl scripts/handoff_timing.tcl scripts/handoff_sdc.tcl
+$(HANDOFF_DIR)/views.done: $(STAMPS)/handoff.sha
+	rm -rf $(@D)/logs $(@D)/balloch_dsf* && mkdir -p $(@D)/logs
+	cp $(HANDOFF_ODB) $(@D)/balloch_dsf.odb
+	cp $(HANDOFF_DEF) $(@D)/balloch_dsf.def
+	cp $(HANDOFF_GDS) $(@D)/balloch_dsf.gds
+	DESIGN_ODB=$(HANDOFF_ODB) HANDOFF_DIR=$(@D) $(call run_layout_script,scripts/handoff_views.tcl) > $(@D)/logs/views.log 2>&1 \
+	  || (tail -5 $(@D)/logs/views.log; false)
+	grep -v '^set_driving_cell' constraints/func.sdc > $(@D)/logs/func_model.sdc
+	for corner in SS TT FF; do \
+	  case $$corner in SS) libs='$(SLOW_LIBS)';; TT) libs='$(TYPICAL_LIBS)';; FF) libs='$(FAST_LIBS)';; esac; \
+	  CORNER=$$corner LIB_FILES="$$libs" DESIGN_ODB=$(HANDOFF_ODB) SDC_FILE=$(@D)/logs/func_model.sdc HANDOFF_DIR=$(@D) \
+	    PLATFORM_DIR=$(PLATFORM_DIR) $(call run_layout_script,scripts/handoff_timing.tcl) > $(@D)/logs/$$corner.log 2>&1 \
+	    || { tail -5 $(@D)/logs/$$corner.log; exit 1; }; \
+	  grep -E '^(csr_clk_out|worst slack)' $(@D)/logs/$$corner.log | sed "s/^/$$corner: /"; \
+	done
+	for mode in func shift; do \
+	  LIB_FILES='$(SLOW_LIBS)' DESIGN_ODB=$(HANDOFF_ODB) SPEF_FILE=$(@D)/balloch_dsf_SS.spef SDC_FILE=constraints/$$mode.sdc \
+	    SDC_OUT=$(@D)/balloch_dsf_$$mode.sdc $(call run_layout_script,scripts/handoff_sdc.tcl) > $(@D)/logs/$$mode.log 2>&1 \
+	    || { tail -5 $(@D)/logs/$$mode.log; exit 1; }; \
+	done
+	touch $@
+
+handoff: $(HANDOFF_DIR)/views.done
+	$(PYTHON) scripts/check_handoff.py --views $(HANDOFF_DIR) --lef $(HANDOFF_LEF) --interface doc/interface.rst --die $(DIE_SIZE)
+
 # each own check must reject its bad input
 expect_miss = $(MAKE) --no-print-directory $(1) > $(BUILD)/script_cases/$(2).txt 2>&1; status=$$?; \
   grep '^MISS' $(BUILD)/script_cases/$(2).txt; test $$status -ne 0 && grep -q '$(3)' $(BUILD)/script_cases/$(2).txt
@@ -309,6 +346,10 @@ script-cases: $(BUILD)/equiv/passed
 	  FOUR_STATE_FILES='$(patsubst rtl/%,$(BUILD)/script_cases/rtl/%,$(DESIGN_FILES))',four_state,^MISS csr_bvalid)
 	$(call expect_miss,power-idle IDLE_LIMIT_PCT=1,power_idle,^MISS idle power)
 	$(call expect_miss,slvt SLVT_LIMIT_PCT=5,slvt,^MISS slvt share)
+	$(MAKE) --no-print-directory $(HANDOFF_DIR)/views.done
+	sh $(CASES)/handoff/bad_lef.sh $(HANDOFF_LEF) $(BUILD)/script_cases/bad.lef
+	$(call expect_miss,handoff HANDOFF_LEF=$(BUILD)/script_cases/bad.lef,handoff,^MISS lef size) \
+	  && grep -q '^MISS ports: tm_desc_valid' $(BUILD)/script_cases/handoff.txt
 
 # picture of the placed design
 $(STAMPS)/picture.sha: $(BUILD)/place/balloch_dsf.def flow/picture.tcl
