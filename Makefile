@@ -334,6 +334,14 @@ $(HANDOFF_DIR)/views.done: $(STAMPS)/handoff.sha
 handoff: $(HANDOFF_DIR)/views.done
 	$(PYTHON) scripts/check_handoff.py --views $(HANDOFF_DIR) --lef $(HANDOFF_LEF) --interface doc/interface.rst --die $(DIE_SIZE)
 
+# doc/trunk_report.rst from a build's trunk report on the routed design and its idle power report, for the run named
+.PHONY: trunk-doc
+TRUNK_TEXT ?= $(BUILD)/trunk/final.txt
+POWER_TEXT ?= $(POWER)/power.txt
+trunk-doc:
+	test -n '$(RUN_NAME)' || { echo "name the run of the build: make trunk-doc RUN_NAME=route-N"; false; }
+	$(PYTHON) scripts/trunk_doc.py --run '$(RUN_NAME)' --trunk $(TRUNK_TEXT) --power $(POWER_TEXT) --out doc/trunk_report.rst
+
 # each own check must reject its bad input
 expect_miss = $(MAKE) --no-print-directory $(1) > $(BUILD)/script_cases/$(2).txt 2>&1; status=$$?; \
   grep '^MISS' $(BUILD)/script_cases/$(2).txt; test $$status -ne 0 && grep -q '$(3)' $(BUILD)/script_cases/$(2).txt

@@ -142,6 +142,39 @@ dict for {domain arrivals} $domain_leaves {
   puts [format "%-14s %6d %8.1f %8.1f %8.1f %8.1f" $domain [llength $arrivals] $low [mean $arrivals] $high [expr {$high - $low}]]
 }
 
+# fab storage gates, the fab registers without one, and the csr tree from its divider, listed only
+set fab_gates {}
+set fab_free {}
+foreach pin [tree_sinks [output_net $fab_root]] {
+  set cell [get_cells -of_objects $pin]
+  if {![string match ICG* [get_property $cell ref_name]]} {
+    lappend fab_free $pin
+  } elseif {[regexp {/CLK$} [get_full_name $pin]]} {
+    lappend fab_gates $cell
+  }
+}
+
+set branches {}
+foreach gate [lsort -command {apply {{a b} {string compare [get_full_name $a] [get_full_name $b]}}} $fab_gates] {
+  set gate_name [get_full_name $gate]
+  if {![regexp {g_entry\[(\d+)\]} $gate_name -> entry]} {
+    set label [regsub {^.*\.u_(\w+)\.u_(\w+)_gate\.u_icg$} $gate_name {\1_\2}]
+  } else {
+    set label "fifo_entry$entry"
+  }
+  set out [get_pins $gate_name/GCLK]
+  lappend branches $label $gate_name [get_property $out arrival_max_rise] [late [tree_sinks [get_nets -of_objects $out]]]
+}
+lappend branches fab_ungated [get_full_name $fab_root] 0.0 [late $fab_free]
+lappend branches csr [get_full_name $divider] [get_property $csr_source arrival_max_rise] [late $csr_pins]
+
+puts ""
+puts [format "%-14s %-34s %6s %8s %8s %8s %8s" branch root leaves root_out min mean max]
+foreach {label root root_out arrivals} $branches {
+  puts [format "%-14s %-34s %6d %8.1f %8.1f %8.1f %8.1f" $label $root [llength $arrivals] $root_out \
+    [tcl::mathfunc::min {*}$arrivals] [mean $arrivals] [tcl::mathfunc::max {*}$arrivals]]
+}
+
 set csr_mean [mean [lmap pin [all_registers -clock csr_clk -edge_triggered -clock_pins] { mid $pin }]]
 set csr_offset [expr {[mid [get_ports csr_clk_out]] - $csr_mean}]
 set ungated_flops [llength [lmap pin $ungated { expr {[is_block $pin] ? [continue] : 1} }]]
