@@ -221,7 +221,7 @@ check-cases: $(BUILD)/place/balloch_dsf.def $(BUILD)/cts/balloch_dsf.def
 	  echo "trunk report on tightened limits: exit $$status, $$misses misses"; test $$status -eq 1 -a $$misses -ge 14
 
 # own checks: scan shift, reset from unknown state, idle power and SLVT share
-.PHONY: scan-shift four-state power-idle slvt script-cases
+.PHONY: scan-shift four-state power-idle power-breakdown slvt script-cases
 DESIGN_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 MACRO_MODELS := $(filter models/%,$(DESIGN_FILES))
 BENCH_FILES := tb/dsf_model_pkg.sv tb/balloch_dsf_tb.sv
@@ -291,6 +291,13 @@ power-idle: $(POWER)/activity.done
 	  WORKLOAD_SAIF=$(POWER)/workload.saif IDLE_LIMIT_PCT=$(IDLE_LIMIT_PCT) \
 	  $(call run_layout_script,scripts/power_idle.tcl) > $(POWER)/power.txt 2>&1; \
 	  status=$$?; grep -E '^(power:|build|  |standard|PASS|MISS)' $(POWER)/power.txt || tail -5 $(POWER)/power.txt; test $$status -eq 0
+
+# the same inputs by clock branch, unit and port bus
+power-breakdown: $(POWER)/activity.done
+	LIB_FILES='$(TYPICAL_LIBS)' DESIGN_DB=$(POWER)/design.odb SPEF_FILE='$(POWER_SPEF)' SDC_FILE=constraints/func.sdc \
+	  PLATFORM_DIR=$(PLATFORM_DIR) SAIF_SCOPE=balloch_dsf_tb/dut IDLE_SAIF=$(POWER)/idle.saif WORKLOAD_SAIF=$(POWER)/workload.saif \
+	  $(call run_layout_script,scripts/power_breakdown.tcl) > $(POWER)/breakdown.txt 2>&1; \
+	  status=$$?; sed -n '/^power in mW/,$$p' $(POWER)/breakdown.txt; test $$status -eq 0
 
 SLVT_DEF ?= $(BUILD)/place/balloch_dsf.def
 SLVT_LIMIT_PCT ?= 32
