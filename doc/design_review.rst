@@ -4,7 +4,9 @@ Balloch-DSF design review
 The plan was reviewed against the requirements by working concrete cases
 through it. Rows R1 to R11 are the findings on the first plan, and rows S1 to
 S6 those of a second review of the revised plan. Row S7 is a weakness found
-while the staging size was derived. Each row gives the failing
+while the staging size was derived. Rows T1 to T11 are the findings of a
+third review, of the plan revised to release a slot when its last row is
+requested (rows S3 and S7). Each row gives the failing
 case that was shown, the fix taken into the plan or the interface
 specification, and the test or run that covers it. A row stays open until
 that test or run exists and passes.
@@ -213,3 +215,107 @@ that test or run exists and passes.
        staging derivation.
      - workload run (payload_gbps figure)
      - open
+   * - T1
+     - At a frame boundary the next frame's last rows land in the staging
+       rows that the end of the frame before frees, 2 to 3 pulls before its
+       header, and the frame before may end 1 byte into a row, so those rows
+       are needed sooner than the 160 cycles of the refill derivation. The
+       seven-rows-staged start condition of the revision still made every
+       boundary wait about a loop (a model gave 130 Gb/s of payload for the
+       workload at the 100 ns bound).
+     - high
+     - A row raised at the free of its staging row is a refill. Fetch
+       records the latest arrival of each row when it is granted, and a
+       frame that has not started may start when its first 3 rows are
+       staged and every other row of its first 8 arrives before the burst
+       bound can need it. Frames ending in a partly filled row can still
+       make the next frame wait one or two pulls, which the specification
+       now states.
+     - workload run (idle_gbps, payload_gbps), burst run (backlog phases)
+     - see S3 and S7
+   * - T2
+     - A frame split at a downstream frame end needed its remaining rows
+       staged again before it could resume, about 8 idle words at the start
+       of the next downstream frame.
+     - high
+     - A started frame is always ready to resume, because each of its rows
+       was raised at the free of the row eight before it.
+     - split run, workload run
+     - open until the runs on the final RTL
+   * - T3
+     - A prefetch counts as queued until the core side sees it leave the
+       request FIFO, about 9 ns, so the two-prefetch limit allows 0.18
+       prefetches a core cycle against 0.20 for the workload and 0.44 for
+       16 ports of 64-byte frames.
+     - high
+     - Rows raised by a streaming port at the free of a staging row are
+       refills and pass the limit, so only ports that had stopped streaming
+       use prefetches.
+     - burst run (backlog phase with every port loaded)
+     - open until the runs on the final RTL
+   * - T4
+     - Added cells raise utilization of the frozen outline from 52% to about
+       59% by the revision's estimate.
+     - high
+     - The outline stays as frozen. The per-port copies for the select stage
+       replace the 64-way read multiplexers. The plan states the measured
+       utilization.
+     - floorplan report of the rebuilt layout
+     - open until the rebuilt layout
+   * - T5
+     - The eighth-row margin of the revision was 176 cycles and 16.2 ns; with
+       the header at byte 0 or 4 the eighth row is needed by the 15th pull,
+       160 cycles, a margin of 3.3 ns.
+     - medium
+     - Corrected. The start check now uses each row's recorded arrival.
+     - plan text
+     - closed
+   * - T6
+     - Late eighth-row refills were claimed to come one in 7 requests; with
+       prefetches rotating over ports they come one in 2, and a refill waited
+       behind 8.7 requests in a queue model.
+     - medium
+     - Corrected in the plan, which gives the 8.7 requests against the 11
+       that the loop allows.
+     - plan text
+     - closed
+   * - T7
+     - "Refills before prefetches" and "rows in frame order" contradict each
+       other when a frame's sixth row waits at the prefetch limit and its
+       eighth row is raised.
+     - medium
+     - The specification puts frame order within a port first.
+     - request order checks in every run
+     - closed
+   * - T8
+     - The plan released the slot at the grant and the specification at the
+       issue on the fab side; a bench written from the specification flags
+       a credit that arrives before the last-row request.
+     - medium
+     - One definition: the slot is freed once the last row is granted, and
+       the credit can lead that request at the pins by at most 12
+       ``fab_clk`` cycles.
+     - credit checks in every run
+     - open until the runs on the final RTL
+   * - T9
+     - The ``core_rst_n`` row of the reset table did not name the result
+       queue or say that frames whose slots were already freed are dropped.
+     - medium
+     - Added to the table.
+     - core_reset run
+     - open until the runs on the final RTL
+   * - T10
+     - The queue-full wait is not one or two cycles: five frames of 64 bytes
+       can hold rows, and the fifth waits for the first frame's last two
+       pulls.
+     - low
+     - A frame's rows are requested without an entry, and the frame takes
+       an entry as soon as one frees, so only the entry waits.
+     - burst run (backlog phases)
+     - open until the runs on the final RTL
+   * - T11
+     - Refilling a released slot takes about 70 cycles, not 40.
+     - low
+     - Corrected in the plan.
+     - plan text
+     - closed

@@ -179,13 +179,16 @@ rows from ``address`` on.
 
 The block holds two descriptor slots for each port. The traffic manager holds
 one credit for each slot that it may fill and sends a descriptor only for a
-port for which it holds a credit. A slot is freed when the read request for
-the last row of its frame has been issued on the fab side, or when a fab reset
-frees it, and its credit is then returned by one cycle of
-``tm_desc_credit_valid`` with the port. The frame is sent after its slot has
+port for which it holds a credit. A slot is freed once the read request for
+the last row of its frame has been granted inside the block, or when a fab
+reset frees it, and its credit is then returned by one cycle of
+``tm_desc_credit_valid`` with the port. The credit can reach the traffic
+manager before that request leaves the pins, by at most 12 ``fab_clk``
+cycles. The frame is sent after its slot has
 been freed, from the block's result queue (up to four frames a port), so a
 port holds at most two frames whose rows are not all requested, and at most
-six frames that have not been completely sent.
+eight frames that have not been completely sent at the pins (six in the
+block and two whose last words are still on their way to ``phy_data``).
 
 ``tm_desc_active`` low means that the block holds no credit open. The traffic
 manager discards all its credits when it sees ``tm_desc_active`` low, and
@@ -217,8 +220,9 @@ descriptors, and a frame's first row is requested only after its lookup and
 translation are done. A refill is a request for a row of a fragment that is
 already open, or for the eighth or a later row of any frame. A prefetch is a
 request for one of the first seven rows of a frame that has not started.
-Refills are requested before prefetches, and at most two prefetch requests
-are queued in the whole block at any time.
+Within a port, rows always go in frame order. Across ports, refills are
+requested before prefetches, and at most two prefetch requests are queued in
+the whole block at any time.
 
 PHY adaptation interface
 ------------------------
@@ -363,10 +367,14 @@ lookup, translation and FCS correction are done, and one of these holds:
 
 A port sends an idle frame only while its next frame is not ready in this
 sense, or as the fill at the end of a downstream frame that the rules below
-ask for. A port stays ready from frame to frame, and sends no other idle
-frame, when it has a backlog of frames, is pulled at most once in every 16
-cycles, the traffic manager sends a descriptor within 40 ns of each credit
-for it, and read returns come within 100 ns.
+ask for. Because the first rows of a frame must be staged, or sure to arrive
+in time under the burst bound, before its header is sent, a frame that
+follows one ending in a partly filled staging row can find its last rows
+requested too late and wait one or two pulls of its port. A port sends no
+idle frame other than the fill when its frames are all multiples of 32 bytes
+long, it has a backlog, it is pulled at most once in every 16 cycles, the
+traffic manager sends a descriptor within 40 ns of each credit for it, and
+read returns come within 100 ns.
 
 With *S* bytes left in the downstream frame at the header and *R* bytes of
 the frame left to send, the fragment carries all *R* bytes with LF = 1 when 8
@@ -624,8 +632,10 @@ the return of the request is discarded as described below.
      - Own domain
      - Seen elsewhere
    * - ``core_rst_n``
-     - Slots, lookup and translation results, fragment state, pull and
-       stream state, staging read pointers and counters are cleared. Pulls
+     - Slots, lookup and translation results, the result queue, fragment
+       state, pull and stream state, staging read pointers and counters are
+       cleared. Every frame held is dropped, including frames whose slots
+       were already freed. Pulls
        are ignored and ``phy_data_valid`` stays low. ``phy_frame_valid`` is
        ignored; after the reset every port waits for a frame start. Pulls
        and frame starts are taken again from the third ``core_clk`` edge

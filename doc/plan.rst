@@ -61,9 +61,10 @@ traffic manager, while the frame is still being sent from the result queue.
      - core, ``segment``
      - 4 x fakeram_256x64, about 1,000 flops
    * - result queue
-     - ``result_queue``
+     - ``fetch``, ``segmenter``
      - core, ``segment``
-     - 4 entries a port, 64 x 96 flops
+     - 4 entries a port, 64 x 96 flops, and the arrival time of each
+       staging row (16 x 8 x 9 flops)
    * - fetch issue
      - ``frame_path``
      - fab
@@ -105,46 +106,54 @@ Slot release and result queue
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A slot is released when the read request for its frame's last row has been
-granted, not when the frame has been sent. Everything that the send still
-needs moves into the port's result queue when the frame's first row is
-granted: the length, queue, Port-ID, key index, new TCI, rewrite flag, FCS
-correction and the staging row of the frame's first byte, 96 bits in all.
-The address stays in the slot, because only fetch uses it. The first row is
-requested only once the slot's lookup, translation and FCS correction are
-done, so an entry is complete when it is written.
+granted and the frame holds a queue entry, not when the frame has been sent.
+Everything that the send still needs lives in the port's result queue: the
+length, queue, Port-ID, key index, new TCI, rewrite flag, FCS correction and
+the staging row of the frame's first byte, 96 bits in all. The address stays
+in the slot, because only fetch uses it. The first row is requested only once
+the slot's lookup, translation and FCS correction are done. The slot keeps
+the staging row of that first row, and the frame takes the next entry of its
+port as soon as one is free, the older slot first, so the queue keeps the
+order of the staging rows. A request never waits for an entry, and a slot
+that waits for one is released once it has it.
+
+An entry is freed when the frame's last word has left the address stage and
+its rows have all been requested. When a frame becomes the port's waiting
+frame, segmentation copies the fields that the aligner reads into a register
+of its own for the port, and again into a register for the frame in progress
+when its first fragment starts. The select stage therefore reads the two
+frames of the pulled port like any other port state, through a 16-way
+multiplexer, and the queue is read only by a 4-way multiplexer when a frame
+is loaded.
 
 The queue depth follows from staging. A frame has at least 64 bytes, so it
-takes at least two of the port's 8 rows, and an entry is freed when the
-frame's last word has left the address stage and its rows have all been
-requested. At most four frames of a port can hold rows at once. For one or
-two cycles after a frame's last pull its rows are already free while its
-entry is not, so a fifth frame may find the queue full. Its first request
-then waits those cycles, which the margin below covers because first rows
-are prefetches. Four entries a port, 64 in all, hold 6,144 flops with their
-write enables.
+takes at least two of the port's 8 rows. The oldest frame may hold only its
+last row, so up to five frames can hold rows at once, and the fifth then
+waits for an entry until the oldest frame ends, which takes at most its two
+last pulls. Only the entry waits. Its rows are requested on time, so the
+wait costs nothing at the pins. Four entries a port, 64 in all, hold 6,144
+flops with their write enables.
 
-With the queue, a port has up to six frames in the block: two in slots,
-waiting for staging rows, and four in the queue. For an endless backlog of
-64-byte frames on one port pulled every 16 cycles, each frame is 72 bytes of
-stream, 4.5 words or 72 cycles. The four staged frames cover 288 cycles,
-and a row requested when a row frees is back within the 125.3 ns (156
-cycles) of the loop below. A slot that is released when its frame's last
-row is granted is filled again after the credit, the traffic manager's
-answer, the descriptor crossing and lookup (about 40 cycles with a traffic
-manager that answers within 40 ns), while the other slot's frame still
-waits for rows, so the fetch side never runs dry. Under the old release
-point the same port reached about 63% of its line rate.
+With the queue, a port has up to six frames in the block: two in slots and
+four in the queue. For an endless backlog of 64-byte frames on one port
+pulled every 16 cycles, each frame is 72 bytes of stream, 4.5 words or 72
+cycles. Four staged frames cover 288 cycles, and a row requested when a row
+frees is back within the 125.3 ns (156 cycles) of the loop below. A slot is
+filled again after the credit, the traffic manager's answer, the descriptor
+crossing and lookup, about 70 cycles with a traffic manager that answers
+within 40 ns, while the other slot's frame still waits for rows, so the fetch
+side never runs dry. Under the old release point the same port reached about
+63% of its line rate.
 
 A fab reset drops every frame whose first row was requested, started or not,
 because the slot of a frame whose last row was requested no longer holds
 its address. Slots that still hold such a frame are freed. A frame whose
 first row has not been requested stays in its slot and is fetched again.
 
-The queue adds about 15,000 cells and 3,300 um2 of standard cells: the
-entries with their enables, the write multiplexers from a port's two slots
-and the 64-way read multiplexers at the select and address stages. With the
-outline fixed at RTL freeze, starting utilization rises from 52.0% to about
-59%.
+The queue, its write multiplexers, the copies for the select stage, the
+arrival times of the staging rows and the start checks add about 45,000
+cells and 7,800 um2 of standard cells with scan. With the outline fixed at
+RTL freeze, starting utilization rises from 52.0% to about 68%.
 
 Memories
 ~~~~~~~~
@@ -265,12 +274,17 @@ bounds of the interface specification. The PHY adaptation pulls a port at
 most *k* + 4 times in any 16\ *k* consecutive cycles, and the traffic manager
 returns a row within 100 ns of the request leaving the pins. A fragment
 starts only when its remaining bytes are staged, or the port's 8 rows are all
-filled with its frame, or, for a frame that has not started, its first 7 rows
-are staged and the port's eighth row has been requested or still holds the
-last row of the frame before. From then on, every row the fragment still
-needs is a refill, raised when the row eight positions before it is freed.
-The eighth and later rows of any frame are refills too, started or not, and
-only the first 7 rows of a frame that has not started are prefetches.
+filled with its frame, or, for a frame that has not started, each of its first
+eight rows is staged or will arrive before it can be needed (below). From
+then on, every row the fragment still needs is a refill, raised when the row
+eight positions before it is freed.
+
+A port whose 8 rows are all requested is streaming, and a row that it raises
+when a row frees is a refill, whichever frame it belongs to. The eighth and
+later rows of any frame are refills as well. A port that leaves a free row
+unrequested, because no frame is ready to fetch, stops streaming, and until
+its rows are all requested again its requests for the first 7 rows of a
+frame are prefetches.
 
 Needed time
 ~~~~~~~~~~~
@@ -295,16 +309,26 @@ to two pulls after the header, and a resumed fragment may start up to 28
 bytes into its first row. The 160-cycle bound holds for every row in every
 case.
 
-The third start condition leaves the frame's eighth row on its way. That row
-was raised no later than the pull that freed its staging row, and that pull
-comes no later than the new frame's header, because the row held the last
-bytes of the frame before. After the header the first 7 rows hold 224 bytes,
-and the header word carries at most 8 of them, so at least 14 more pulls
-come before the word that needs the eighth row, 15 counting the header. The
-burst bound then gives at least 176 cycles (141.5 ns) from the header, or
-from the freeing pull if it came earlier, against the 125.3 ns loop, a
-margin of 16.2 ns. Before this condition, a frame of more than 7 rows waited
-a whole loop at each frame boundary for that row (design review, row S7).
+The third start condition lets a frame start while some of its rows are on
+their way, which a backlogged port needs at every frame boundary. The rows of
+the next frame land in the staging rows that the end of the frame before
+frees, so the last of them are requested only a few pulls before that frame
+ends. Under the burst bound the header pull may be followed by four pulls in
+the next cycles, so the first 3 rows must be staged. Row *j* (3 to 7) is read
+no sooner than the (2\ *j* + 1)-th pull from the header, which the burst
+bound places at least 32\ *j* - 64 cycles after it, or 32\ *j* - 48 cycles
+when the header stands at byte 8 or 12 of its word and carries no payload.
+For each staging row fetch records the latest arrival at the select stage
+when the request is granted: 110.7 ns (138 cycles) with an empty request
+queue, the loop below without the queueing and the raise, plus 1.25 ns for
+each request ahead, counted as 2 cycles, and 2 cycles of margin. The frame is
+ready when every row that is not staged arrives no later than its first read,
+with 2 cycles allowed for the check running ahead of the header. The eighth
+row may still hold the last row of the frame before, which the header's pull
+or an earlier one frees, and it is then raised as a refill and arrives within
+the 156-cycle loop, against 32 x 7 - 64 = 160 cycles. Before this condition,
+a frame of more than 7 rows waited a whole loop at each frame boundary for
+that row (design review, row S7).
 
 Refill queueing
 ~~~~~~~~~~~~~~~
@@ -325,13 +349,22 @@ plus the two prefetches, would give 22.5 ns and leave the loop 5.4 ns short.
 The margin depends on the rate bound above, so the fetch request side must
 not hold refills back, and no register may be added to the loop.
 
-The eighth row of a frame that has not started is normally raised at the
-free of its staging row, like any refill. It is raised later only for a
-frame whose port had a free row when the frame came, and then only after the
-frame's first 7 rows, which pass the two-prefetch limit one at a time. Such
-refills therefore come at most one in 7 requests (8.75 ns), which adds at
-most two requests ahead of any refill at the 9.6 ns peak, within the 11 that
-the loop allows.
+A refill is either raised at the free of its staging row, by a port that is
+streaming, or it is the eighth or later row of a frame. The second kind comes
+later than the free only for a frame whose port had stopped streaming, and
+then only after that frame's first 7 rows, which pass the two-prefetch limit
+one at a time. When several ports that had stopped streaming receive long
+frames together, their prefetches rotate over the ports and each sixth-row
+prefetch can be followed at once by its frame's eighth-row refill. A model of
+the request queue with 8 streaming ports and 8 such ports gave a refill at
+most 8.7 requests ahead, within the 11 that the loop allows.
+
+The loop time and the start condition above both take the request rate of
+one a ``fab_clk`` cycle as given. Frames of 65 bytes on every port free 3
+rows in 4.75 pulls, 0.63 rows a core cycle against the 0.645 that the fab
+side issues, so such traffic holds the request queue near its depth of 8
+and refills can then wait longer than the bound. The workload's length mix
+needs 0.51 rows a cycle.
 
 Loop time
 ~~~~~~~~~
@@ -358,7 +391,7 @@ Loop time
    * - traffic manager read latency, at its bound
      -
      - 100.00
-   * - return input register
+   * - return register by the north pins
      - 1 fab
      - 1.25
    * - staging write and write pointer update
@@ -551,8 +584,13 @@ Fab-side storage gates
 The ``fab_clk`` tree carries write-enable clock gates of its own, behind the
 same ``clock_gate`` wrapper. Each of the eight descriptor FIFO entries has a
 gate that opens only for a write into that entry, and the staging write
-counters and their Gray copies (320 flops) have one that opens for an
-accepted read return or a flush. ``test_mode`` forces them on. Their enables
+counters and their Gray copies (320 flops) have one that opens for a
+written read return or a flush. The read return is taken into a register of
+260 flops by the north pins, whose gate opens only while
+``tm_read_data_valid`` is high. The traffic manager may drive any data on
+the return bus between returns, and with the register by the pins that data
+reaches only the pin buffers and the register inputs, not the 256 wires to
+the staging lanes in the centre. ``test_mode`` forces them on. Their enables
 come from logic in the cycle of the write, so the enable path starts at the
 traffic manager's inputs and is an ordinary full-cycle path.
 
