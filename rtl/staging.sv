@@ -35,12 +35,39 @@ module staging (
   assign fab_flush = fab_reset || core_down;
   assign accept = tm_read_data_valid && !fab_quiet && !fab_stop && !fab_flush;
 
-  // write-enable clock gating: the write counters take a clock edge only on an accepted return or a flush
+  // return register by the north pins. Its clock opens only for a valid return, so the return bus,
+  // which the traffic manager may drive with any data between returns, moves nothing behind it.
+  logic         return_clk;
+  logic         return_valid;
+  logic [3:0]   return_port;
+  logic [255:0] return_data;
+
+  clock_gate u_return_gate (
+    .clk         (clk_fab),
+    .enable      (tm_read_data_valid),
+    .test_enable (test_mode),
+    .gated_clk   (return_clk)
+  );
+
+  always_ff @(posedge return_clk) begin
+    return_port <= tm_read_data_port;
+    return_data <= tm_read_data;
+  end
+
+  always_ff @(posedge clk_fab) begin
+    if (fab_flush) begin
+      return_valid <= 1'b0;
+    end else begin
+      return_valid <= accept;
+    end
+  end
+
+  // write-enable clock gating: the write counters take a clock edge only on a written return or a flush
   logic count_clk;
 
   clock_gate u_count_gate (
     .clk         (clk_fab),
-    .enable      (accept || fab_flush),
+    .enable      (return_valid || fab_flush),
     .test_enable (test_mode),
     .gated_clk   (count_clk)
   );
@@ -52,7 +79,7 @@ module staging (
       if (fab_flush) begin
         fab_count[port] <= '0;
         fab_count_gray[10 * port +: 10] <= '0;
-      end else if (accept && tm_read_data_port == port[3:0]) begin
+      end else if (return_valid && return_port == port[3:0]) begin
         fab_count[port] <= next_count;
         fab_count_gray[10 * port +: 10] <= next_count ^ (next_count >> 1);
       end
@@ -94,9 +121,9 @@ module staging (
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
     regfile_staging u_lane (
       .write_clk     (clk_fab),
-      .write_enable  (accept),
-      .write_address ({tm_read_data_port, fab_count[tm_read_data_port][2:0]}),
-      .write_data    (tm_read_data[255 - 64 * lane -: 64]),
+      .write_enable  (return_valid),
+      .write_address ({return_port, fab_count[return_port][2:0]}),
+      .write_data    (return_data[255 - 64 * lane -: 64]),
       .read_clk      (clk_stage_read),
       .read_enable   (read_enable[lane]),
       .read_address  (read_address[lane]),
