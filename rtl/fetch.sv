@@ -12,18 +12,26 @@ module fetch
   input  logic        fab_quiet,
 
   input  logic [31:0] slot_valid,
+  input  logic [31:0] slot_ready,
   input  logic [15:0] slot_older,
   input  slot_info_t  slot_info [32],
-  input  logic [31:0] slot_started,
-  input  logic [31:0] slot_dropped,
-  input  logic [31:0] slot_release_req,
+  output logic [31:0] slot_release_req,
   input  logic [31:0] slot_release_ack,
+
+  // result queue, four entries a port at {port, entry}
+  output logic [63:0]  entry_valid,
+  output entry_info_t  entry_info [64],
+  output logic [9:0]   ring_base [64],
+  output logic [1:0]   entry_tail [16],
+  input  logic [63:0]  entry_started,
+  input  logic [1:0]   entry_next [16],
+  input  logic [63:0]  entry_release,
+  output logic [63:0]  entry_staged,
+  output logic [63:0]  entry_staged_late,
+  output logic [63:0]  entry_fetched,
 
   input  logic [9:0]  read_count [16],
   input  logic [9:0]  write_count [16],
-  output logic [9:0]  ring_base [32],
-  output logic [31:0] slot_staged,
-  output logic [31:0] slot_fetched,
 
   output logic        tm_read_req_valid,
   output logic [3:0]  tm_read_req_port,
@@ -35,6 +43,11 @@ module fetch
   logic [9:0]  fetch_row [32];
   logic [9:0]  frame_rows [32];
   logic [9:0]  issue_count [16];
+  logic [9:0]  entry_rows [64];
+  logic [1:0]  entry_head [16];
+  logic [15:0] streaming;
+  logic [8:0]  cycle;
+  logic [8:0]  arrival [16][8];
 
   logic [9:0]  read_floor [16];
   logic [15:0] refill_request;
@@ -46,6 +59,18 @@ module fetch
   logic [3:0]  push_port;
   logic        push_slot;
   logic [9:0]  push_row;
+  logic        push_first;
+  logic        push_last;
+  logic [4:0]  push_source;
+  logic [9:0]  push_base;
+  logic [4:0]  push_queued;
+  logic [1:0]  slot_entry [32];
+  logic [31:0] slot_based;
+  logic [31:0] slot_entered;
+  logic [31:0] slot_fetched;
+  logic [9:0]  slot_base [32];
+  logic [15:0] allocate;
+  logic        allocate_slot [16];
 
   logic [3:0]  fifo_used;
   // room is judged from the used count, which also covers the push in flight
@@ -59,7 +84,9 @@ module fetch
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
       frame_rows[slot] = {1'b0, slot_info[slot].length[13:5]} + {9'd0, slot_info[slot].length[4:0] != '0};
-      slot_fetched[slot] = fetch_row[slot] == frame_rows[slot];
+    end
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      entry_rows[entry] = {1'b0, entry_info[entry].length[13:5]} + {9'd0, entry_info[entry].length[4:0] != '0};
     end
   end
 
@@ -74,24 +101,38 @@ module fetch
     end
   end
 
-  // candidates, one cycle behind the fetch state
+  // candidates, one cycle behind the fetch state. Rows go in descriptor order, so a first row that must
+  // wait for its lookup holds back the other slot too.
   always_ff @(posedge clk_segment) begin
     for (int port = 0; port < PORTS; port++) begin
       logic [4:0] older;
       logic [4:0] newer;
-      logic       older_needs;
-      logic       newer_needs;
+      logic       older_left;
       logic [4:0] slot;
+      logic       needs;
+      logic       first;
+      logic       allowed;
       logic [9:0] in_use;
       older = {port[3:0], slot_older[port]};
       newer = {port[3:0], !slot_older[port]};
-      older_needs = slot_valid[older] && !slot_dropped[older] && fetch_row[older] != frame_rows[older];
-      newer_needs = slot_valid[newer] && !slot_dropped[newer] && fetch_row[newer] != frame_rows[newer];
-      slot = older_needs ? older : newer;
+      older_left = slot_valid[older] && !slot_release_req[older] && fetch_row[older] != frame_rows[older];
+      slot = older_left ? older : newer;
+      needs = slot_valid[slot] && !slot_release_req[slot] && fetch_row[slot] != frame_rows[slot];
+      first = fetch_row[slot] == '0;
+      allowed = !first || slot_ready[slot];
       in_use = issue_count[port] - read_floor[port];
       request_slot[port] <= slot[0];
-      refill_request[port] <= (older_needs || newer_needs) && in_use < 10'(STAGING_ROWS) && slot_started[slot];
-      prefetch_request[port] <= (older_needs || newer_needs) && in_use < 10'(STAGING_ROWS) && !slot_started[slot];
+      refill_request[port] <= needs && allowed && in_use < 10'(STAGING_ROWS) && (streaming[port] || fetch_row[slot] >= 10'd7);
+      prefetch_request[port] <= needs && allowed && in_use < 10'(STAGING_ROWS) && !(streaming[port] || fetch_row[slot] >= 10'd7);
+
+      // a row raised at the free of its staging row is a refill; a free row left unrequested ends that
+      if (core_reset || fab_down) begin
+        streaming[port] <= 1'b0;
+      end else if (in_use == 10'(STAGING_ROWS)) begin
+        streaming[port] <= 1'b1;
+      end else if (!(needs && allowed)) begin
+        streaming[port] <= 1'b0;
+      end
     end
   end
 
@@ -128,8 +169,8 @@ module fetch
     for (int port = 0; port < 16; port++) begin
       logic [4:0] slot;
       slot = {port[3:0], request_slot[port]};
-      refill_live[port] = refill_request[port] && !granted[port] && slot_valid[slot] && !slot_dropped[slot];
-      prefetch_live[port] = prefetch_request[port] && !granted[port] && slot_valid[slot] && !slot_dropped[slot];
+      refill_live[port] = refill_request[port] && !granted[port] && slot_valid[slot] && !slot_release_req[slot];
+      prefetch_live[port] = prefetch_request[port] && !granted[port] && slot_valid[slot] && !slot_release_req[slot];
     end
     if (refill_live != '0) begin
       request = refill_live;
@@ -163,17 +204,47 @@ module fetch
     push_port <= grant_port;
     push_slot <= grant_slot[0];
     push_row <= fetch_row[grant_slot];
+    push_first <= fetch_row[grant_slot] == '0;
+    push_base <= issue_count[grant_port];
+    push_queued <= queued;
   end
 
-  // fetch progress
+  assign push_source = {push_port, push_slot};
+  assign push_last = push_row + 10'd1 == frame_rows[push_source];
+
+  // fetch progress. A slot is freed once its last row is granted and its frame has an entry, and at a
+  // fab reset once any row was granted.
   always_ff @(posedge clk_segment) begin
     for (int slot = 0; slot < 32; slot++) begin
-      if (core_reset || fab_down || slot_release_ack[slot]) begin
+      logic pushed;
+      pushed = push_valid && push_source == slot[4:0];
+      if (core_reset || slot_release_ack[slot]) begin
         fetch_row[slot] <= '0;
-      end else if (grant_valid && grant_slot == slot[4:0]) begin
-        fetch_row[slot] <= fetch_row[slot] + 10'd1;
-        if (fetch_row[slot] == '0) begin
-          ring_base[slot] <= issue_count[slot / 2];
+        slot_release_req[slot] <= 1'b0;
+        slot_based[slot] <= 1'b0;
+        slot_entered[slot] <= 1'b0;
+        slot_fetched[slot] <= 1'b0;
+      end else if (fab_down) begin
+        if (fetch_row[slot] != '0) begin
+          slot_release_req[slot] <= 1'b1;
+        end
+      end else begin
+        if (grant_valid && grant_slot == slot[4:0]) begin
+          fetch_row[slot] <= fetch_row[slot] + 10'd1;
+        end
+        if (pushed && push_first) begin
+          slot_based[slot] <= 1'b1;
+          slot_base[slot] <= push_base;
+        end
+        if (pushed && push_last) begin
+          slot_fetched[slot] <= 1'b1;
+        end
+        if (allocate[slot / 2] && allocate_slot[slot / 2] == slot[0]) begin
+          slot_entered[slot] <= 1'b1;
+          slot_entry[slot] <= entry_tail[slot / 2];
+        end
+        if (slot_fetched[slot] && slot_entered[slot]) begin
+          slot_release_req[slot] <= 1'b1;
         end
       end
     end
@@ -186,18 +257,195 @@ module fetch
     end
   end
 
-  // frame ready to start: remaining rows staged, or all eight rows of the port filled
+  // latest arrival of each staging row at the select stage: 110.7 ns after the grant with an empty
+  // request queue (push, pointer crossing, issue, read latency, return register, staging write and
+  // write pointer crossing), and 1.25 ns more for each request ahead, counted as two core cycles.
+  // It is written at the push, a cycle after the grant.
   always_ff @(posedge clk_segment) begin
-    for (int slot = 0; slot < 32; slot++) begin
+    if (core_reset) begin
+      cycle <= '0;
+    end else begin
+      cycle <= cycle + 9'd1;
+    end
+    if (push_valid) begin
+      arrival[push_port][push_base[2:0]] <= cycle + 9'd139 + {3'd0, push_queued, 1'b0};
+    end
+  end
+
+  // result queue: a frame takes an entry once its first row is granted and an entry is free, the
+  // older slot first, so the queue keeps the order of the staging rows
+  always_comb begin
+    for (int port = 0; port < 16; port++) begin
+      logic [4:0] older;
+      logic [4:0] newer;
+      logic       older_waits;
+      logic       newer_waits;
+      older = {port[3:0], slot_older[port]};
+      newer = {port[3:0], !slot_older[port]};
+      older_waits = slot_valid[older] && slot_based[older] && !slot_entered[older] && !slot_release_req[older];
+      newer_waits = slot_valid[newer] && slot_based[newer] && !slot_entered[newer] && !slot_release_req[newer];
+      allocate_slot[port] = older_waits ? slot_older[port] : !slot_older[port];
+      allocate[port] = (older_waits || newer_waits) && !entry_valid[{port[3:0], entry_tail[port]}] && !core_reset
+                    && !fab_down;
+    end
+  end
+
+  always_ff @(posedge clk_segment) begin
+    for (int port = 0; port < 16; port++) begin
+      if (core_reset) begin
+        entry_tail[port] <= '0;
+      end else if (allocate[port]) begin
+        entry_tail[port] <= entry_tail[port] + 2'd1;
+      end
+    end
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      logic [3:0] port;
+      logic [4:0] source;
+      logic       allocated;
+      port = entry[5:2];
+      source = {port, allocate_slot[port]};
+      allocated = allocate[port] && entry_tail[port] == entry[1:0];
+      if (core_reset || entry_release[entry]) begin
+        entry_valid[entry] <= 1'b0;
+        entry_fetched[entry] <= 1'b0;
+      end else if (allocated) begin
+        entry_valid[entry] <= 1'b1;
+        entry_fetched[entry] <= slot_fetched[source] || (push_valid && push_last && push_source == source);
+      end else if (push_valid && push_last && push_port == port && slot_entered[push_source]
+                   && slot_entry[push_source] == entry[1:0]) begin
+        entry_fetched[entry] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_segment) begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      // an entry takes its fields from one of its own port's two slots
+      logic [3:0] port;
+      logic [4:0] source;
+      port = entry[5:2];
+      source = {port, allocate_slot[port]};
+      if (allocate[port] && entry_tail[port] == entry[1:0]) begin
+        entry_info[entry].length <= slot_info[source].length;
+        entry_info[entry].queue_id <= slot_info[source].queue_id;
+        entry_info[entry].port_id <= slot_info[source].port_id;
+        entry_info[entry].key_index <= slot_info[source].key_index;
+        entry_info[entry].rewrite <= slot_info[source].rewrite;
+        entry_info[entry].new_pcp <= slot_info[source].new_pcp;
+        entry_info[entry].new_vid <= slot_info[source].new_vid;
+        entry_info[entry].fcs_term <= slot_info[source].fcs_term;
+        ring_base[entry] <= slot_base[source];
+      end
+    end
+  end
+
+  // oldest live entry of each port, one step a cycle behind the releases
+  always_ff @(posedge clk_segment) begin
+    for (int port = 0; port < 16; port++) begin
+      if (core_reset) begin
+        entry_head[port] <= '0;
+      end else if (entry_valid[4 * port +: 4] == '0) begin
+        entry_head[port] <= entry_tail[port];
+      end else if (!entry_valid[{port[3:0], entry_head[port]}]) begin
+        entry_head[port] <= entry_head[port] + 2'd1;
+      end
+    end
+  end
+
+  // frame ready to start: remaining rows staged, or all eight rows of the port filled with it. A frame
+  // that has started and was split is always ready to resume, because each of its rows was raised at
+  // the free of the staging row eight before it, as in an open fragment.
+  logic [15:0] rows_ready;
+
+  always_ff @(posedge clk_segment) begin
+    for (int port = 0; port < PORTS; port++) begin
+      logic [5:0] entry;
       logic [9:0] filled;
       logic [9:0] last_row;
-      logic       older_gone;
-      filled = write_count[slot / 2] - read_count[slot / 2];
-      last_row = ring_base[slot] + frame_rows[slot] - 10'd1;
-      // eight filled rows count only once no older frame holds any of them
-      older_gone = slot_older[slot / 2] == slot[0] || !slot_valid[slot ^ 1] || slot_release_req[slot ^ 1];
-      slot_staged[slot] <= (fetch_row[slot] == frame_rows[slot] && 10'(last_row - write_count[slot / 2]) >= 10'd512)
-                        || (filled == 10'(STAGING_ROWS) && older_gone && fetch_row[slot] != '0);
+      logic       all_written;
+      logic       oldest;
+      entry = {port[3:0], entry_next[port]};
+      filled = write_count[port] - read_count[port];
+      last_row = ring_base[entry] + entry_rows[entry] - 10'd1;
+      all_written = entry_fetched[entry] && 10'(last_row - write_count[port]) >= 10'd512;
+      oldest = entry_head[port] == entry_next[port];
+      rows_ready[port] <= entry_valid[entry]
+                       && (all_written || (filled == 10'(STAGING_ROWS) && oldest) || entry_started[entry]);
+    end
+  end
+
+  // Before it starts, a frame is also ready when each of its first eight rows is staged or will arrive in
+  // time: under the burst bound row j (3 to 7) is read no sooner than 32 j - 64 cycles after the header,
+  // and the check runs up to two cycles ahead of it. A header at byte 8 or 12 of its word carries no
+  // payload, which puts every row a pull later (the late view). The eighth row may still hold the last
+  // row of the frame before, which frees it by the header and is then a refill. A row counts as
+  // requested once its arrival is written, a cycle after the grant. The waiting frame's
+  // base and size are registered first, and a result counts only while the frame is still the same.
+  logic [15:0] early_ready;
+  logic [15:0] early_ready_late;
+  logic [1:0]  next_index [16];
+  logic [15:0] next_open;
+  logic [9:0]  next_base [16];
+  logic [3:0]  next_rows [16];
+
+  always_ff @(posedge clk_segment) begin
+    for (int port = 0; port < PORTS; port++) begin
+      logic [5:0] entry;
+      entry = {port[3:0], entry_next[port]};
+      next_index[port] <= entry_next[port];
+      next_open[port] <= entry_valid[entry] && !entry_started[entry];
+      next_base[port] <= ring_base[entry];
+      next_rows[port] <= entry_rows[entry] >= 10'd8 ? 4'd8 : entry_rows[entry][3:0];
+    end
+  end
+
+  always_ff @(posedge clk_segment) begin
+    for (int port = 0; port < PORTS; port++) begin
+      logic [9:0] written;
+      logic [9:0] requested;
+      logic [3:0] written_rows;
+      logic [3:0] requested_rows;
+      logic       ring_full;
+      logic       ready;
+      logic       ready_late;
+      written = write_count[port] - next_base[port];
+      requested = issue_count[port] - next_base[port] - {9'd0, push_valid && push_port == port[3:0]};
+      written_rows = written[9] ? 4'd0 : written >= 10'd8 ? 4'd8 : written[3:0];
+      requested_rows = requested[9] ? 4'd0 : requested >= 10'd8 ? 4'd8 : requested[3:0];
+      ring_full = 10'(issue_count[port] - read_count[port]) == 10'(STAGING_ROWS);
+      ready = next_open[port] && next_index[port] == entry_next[port];
+      ready_late = ready;
+      for (int position = 0; position < 8; position++) begin
+        logic [2:0] row;
+        logic [8:0] left;
+        logic [9:0] first_read;
+        row = 3'(position) - next_base[port][2:0];
+        left = arrival[port][position] - cycle;
+        first_read = {2'd0, row, 5'd0};
+        if ({1'b0, row} < next_rows[port] && {1'b0, row} >= written_rows) begin
+          if (row < 3'd3) begin
+            ready = 1'b0;
+            ready_late = 1'b0;
+          end else if (row == 3'd7) begin
+            ready = ready && ({1'b0, row} < requested_rows || ring_full);
+            ready_late = ready_late && ({1'b0, row} < requested_rows || ring_full);
+          end else begin
+            ready = ready && {1'b0, row} < requested_rows && (left[8] || {1'b0, left} + 10'd66 <= first_read);
+            ready_late = ready_late && {1'b0, row} < requested_rows
+                         && (left[8] || {1'b0, left} + 10'd50 <= first_read);
+          end
+        end
+      end
+      early_ready[port] <= ready;
+      early_ready_late[port] <= ready_late;
+    end
+  end
+
+  always_comb begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      entry_staged[entry] = (rows_ready[entry / 4] || early_ready[entry / 4]) && entry_next[entry / 4] == entry[1:0];
+      entry_staged_late[entry] = (rows_ready[entry / 4] || early_ready_late[entry / 4])
+                              && entry_next[entry / 4] == entry[1:0];
     end
   end
 

@@ -49,6 +49,7 @@ module frame_path
   // capture and words left
   logic        capture_valid;
   logic [3:0]  capture_port;
+  logic [3:0]  capture_entry_port;
   logic        start_valid;
   logic [3:0]  start_port;
   logic [13:0] start_words;
@@ -74,6 +75,7 @@ module frame_path
     .plan_ok         (plan_ok),
     .capture_valid   (capture_valid),
     .capture_port    (capture_port),
+    .capture_entry_port (capture_entry_port),
     .start_valid     (start_valid),
     .start_port      (start_port),
     .start_words     (start_words),
@@ -84,11 +86,19 @@ module frame_path
     .frame_error_set (frame_error_set)
   );
 
+  // result queue
+  logic [63:0] entry_valid;
+  entry_info_t entry_info [64];
+  logic [9:0]  ring_base [64];
+  logic [1:0]  entry_tail [16];
+  logic [63:0] entry_started;
+  logic [1:0]  entry_next [16];
+  logic [63:0] entry_release;
+  logic [63:0] entry_staged;
+  logic [63:0] entry_staged_late;
+  logic [63:0] entry_fetched;
+
   // segmentation
-  logic [31:0] slot_staged;
-  logic [31:0] slot_fetched;
-  logic [31:0] slot_started;
-  logic [31:0] slot_dropped;
   logic        select_valid;
   logic [3:0]  select_port;
   logic [1:0]  select_kind;
@@ -98,18 +108,20 @@ module frame_path
   logic        select_a_done;
   logic        select_a_last;
   logic        select_a_drop;
-  logic [4:0]  select_a_slot;
   logic        select_b_data;
   logic        select_b_idle;
   logic        select_b_fit;
   logic        select_b_gap;
   logic        select_b_done;
   logic [2:0]  select_b_end;
-  logic [4:0]  select_b_slot;
   logic [13:0] select_b_length;
   logic [11:0] select_b_position;
   logic [13:0] select_words;
   logic        select_b_resume;
+  send_info_t  select_a_info;
+  logic [9:0]  select_a_base;
+  send_info_t  select_b_info;
+  logic [9:0]  select_b_base;
   logic [15:0] record_port_id;
   logic [1:0]  record_key_index;
   logic        fragment_open;
@@ -122,6 +134,7 @@ module frame_path
     .fab_down          (fab_down),
     .capture_valid     (capture_valid),
     .capture_port      (capture_port),
+    .capture_entry_port (capture_entry_port),
     .start_valid       (start_valid),
     .start_port        (start_port),
     .start_words       (start_words),
@@ -133,15 +146,16 @@ module frame_path
     .gap_words         (gap_words),
     .plan_ok           (plan_ok),
     .slot_valid        (slot_valid),
-    .slot_ready        (slot_ready),
-    .slot_older        (slot_older),
-    .slot_info         (slot_info),
-    .slot_staged       (slot_staged),
-    .slot_fetched      (slot_fetched),
-    .slot_started      (slot_started),
-    .slot_dropped      (slot_dropped),
-    .slot_release_req  (slot_release_req),
-    .slot_release_ack  (slot_release_ack),
+    .entry_valid       (entry_valid),
+    .entry_info        (entry_info),
+    .ring_base         (ring_base),
+    .entry_tail        (entry_tail),
+    .entry_staged      (entry_staged),
+    .entry_staged_late (entry_staged_late),
+    .entry_fetched     (entry_fetched),
+    .entry_started     (entry_started),
+    .entry_next        (entry_next),
+    .entry_release     (entry_release),
     .select_valid      (select_valid),
     .select_port       (select_port),
     .select_kind       (select_kind),
@@ -151,18 +165,20 @@ module frame_path
     .select_a_done     (select_a_done),
     .select_a_last     (select_a_last),
     .select_a_drop     (select_a_drop),
-    .select_a_slot     (select_a_slot),
     .select_b_data     (select_b_data),
     .select_b_idle     (select_b_idle),
     .select_b_fit      (select_b_fit),
     .select_b_gap      (select_b_gap),
     .select_b_done     (select_b_done),
     .select_b_end      (select_b_end),
-    .select_b_slot     (select_b_slot),
     .select_b_length   (select_b_length),
     .select_b_position (select_b_position),
     .select_words      (select_words),
     .select_b_resume   (select_b_resume),
+    .select_a_info     (select_a_info),
+    .select_a_base     (select_a_base),
+    .select_b_info     (select_b_info),
+    .select_b_base     (select_b_base),
     .record_port_id    (record_port_id),
     .record_key_index  (record_key_index),
     .fragment_open     (fragment_open),
@@ -172,7 +188,6 @@ module frame_path
   // fetch and staging
   logic [9:0]  read_count [16];
   logic [9:0]  write_count [16];
-  logic [9:0]  ring_base [32];
   logic        fetch_busy;
   logic        free_valid;
   logic [3:0]  free_port;
@@ -192,17 +207,23 @@ module frame_path
     .core_down         (core_down),
     .fab_quiet         (fab_quiet),
     .slot_valid        (slot_valid),
+    .slot_ready        (slot_ready),
     .slot_older        (slot_older),
     .slot_info         (slot_info),
-    .slot_started      (slot_started),
-    .slot_dropped      (slot_dropped),
     .slot_release_req  (slot_release_req),
     .slot_release_ack  (slot_release_ack),
+    .entry_valid       (entry_valid),
+    .entry_info        (entry_info),
+    .ring_base         (ring_base),
+    .entry_tail        (entry_tail),
+    .entry_started     (entry_started),
+    .entry_next        (entry_next),
+    .entry_release     (entry_release),
+    .entry_staged      (entry_staged),
+    .entry_staged_late (entry_staged_late),
+    .entry_fetched     (entry_fetched),
     .read_count        (read_count),
     .write_count       (write_count),
-    .ring_base         (ring_base),
-    .slot_staged       (slot_staged),
-    .slot_fetched      (slot_fetched),
     .tm_read_req_valid (tm_read_req_valid),
     .tm_read_req_port  (tm_read_req_port),
     .tm_read_req_addr  (tm_read_req_addr),
@@ -255,22 +276,22 @@ module frame_path
     .select_a_done     (select_a_done),
     .select_a_last     (select_a_last),
     .select_a_drop     (select_a_drop),
-    .select_a_slot     (select_a_slot),
     .select_b_data     (select_b_data),
     .select_b_idle     (select_b_idle),
     .select_b_fit      (select_b_fit),
     .select_b_gap      (select_b_gap),
     .select_b_done     (select_b_done),
     .select_b_end      (select_b_end),
-    .select_b_slot     (select_b_slot),
     .select_b_length   (select_b_length),
     .select_b_position (select_b_position),
     .select_words      (select_words),
     .select_b_resume   (select_b_resume),
+    .select_a_info     (select_a_info),
+    .select_a_base     (select_a_base),
+    .select_b_info     (select_b_info),
+    .select_b_base     (select_b_base),
     .record_port_id    (record_port_id),
     .record_key_index  (record_key_index),
-    .slot_info         (slot_info),
-    .ring_base         (ring_base),
     .write_count       (write_count),
     .read_enable       (read_enable),
     .read_address      (read_address),

@@ -15,14 +15,12 @@ module output_aligner
   input  logic         select_a_done,
   input  logic         select_a_last,
   input  logic         select_a_drop,
-  input  logic [4:0]   select_a_slot,
   input  logic         select_b_data,
   input  logic         select_b_idle,
   input  logic         select_b_fit,
   input  logic         select_b_gap,
   input  logic         select_b_done,
   input  logic [2:0]   select_b_end,
-  input  logic [4:0]   select_b_slot,
   input  logic [13:0]  select_b_length,
   input  logic [11:0]  select_b_position,
   input  logic [13:0]  select_words,
@@ -30,8 +28,10 @@ module output_aligner
   input  logic [15:0]  record_port_id,
   input  logic [1:0]   record_key_index,
 
-  input  slot_info_t   slot_info [32],
-  input  logic [9:0]   ring_base [32],
+  input  send_info_t   select_a_info,
+  input  logic [9:0]   select_a_base,
+  input  send_info_t   select_b_info,
+  input  logic [9:0]   select_b_base,
   input  logic [9:0]   write_count [16],
 
   // staging read
@@ -83,7 +83,8 @@ module output_aligner
   logic [2:0]  b_words;
   logic        use_b;
   logic        a_carry;
-  logic [4:0]  source_slot;
+  send_info_t  source_info;
+  logic [9:0]  source_base;
   logic [11:0] source_position;
   logic [2:0]  source_words;
   logic [1:0]  payload_start;
@@ -96,7 +97,7 @@ module output_aligner
   logic [11:0] split_words;
   logic [13:0] header_length;
   logic        header_last;
-  logic [4:0]  header_slot;
+  send_info_t  header_info;
   logic [2:0]  part [4];
   logic [1:0]  idle_code;
   logic [15:0] fcs_offset;
@@ -111,7 +112,8 @@ module output_aligner
     b_words = (select_b_data && b_stop > select_end + 3'd2) ? b_stop - select_end - 3'd2 : 3'd0;
     use_b = b_words != 3'd0;
     a_carry = a_words != 3'd0 && use_b;
-    source_slot = use_b ? select_b_slot : select_a_slot;
+    source_info = use_b ? select_b_info : select_a_info;
+    source_base = use_b ? select_b_base : select_a_base;
     source_position = use_b ? select_b_position : position[select_port];
     source_words = use_b ? b_words : a_words;
     payload_start = use_b ? select_end[1:0] + 2'd2 : {1'b0, select_a_tail};
@@ -119,7 +121,7 @@ module output_aligner
 
     // staging rows under the 32-byte window
     window_start = source_position[2:0];
-    ring_row = ring_base[source_slot] + {1'b0, source_position[11:3]};
+    ring_row = source_base + {1'b0, source_position[11:3]};
     for (int lane = 0; lane < 4; lane++) begin
       lane_row[lane] = (lane[1:0] >= window_start[2:1]) ? ring_row : ring_row + 10'd1;
     end
@@ -154,11 +156,11 @@ module output_aligner
     if (select_b_data) begin
       header_length = select_b_fit ? select_b_length : {split_words, 2'b00};
       header_last = select_b_fit;
-      header_slot = select_b_slot;
+      header_info = select_b_info;
     end else begin
       header_length = tail_length[select_port];
       header_last = tail_last[select_port];
-      header_slot = select_a_slot;
+      header_info = select_a_info;
     end
 
     // dword sources
@@ -200,8 +202,8 @@ module output_aligner
     endcase
 
     // frame byte arithmetic for fcs, padding and counting
-    fcs_offset = {2'd0, slot_info[source_slot].length} - 16'd4 - {2'd0, source_position, 2'b00};
-    carry_left = {2'd0, slot_info[select_a_slot].length} - {2'd0, position[select_port], 2'b00};
+    fcs_offset = {2'd0, source_info.length} - 16'd4 - {2'd0, source_position, 2'b00};
+    carry_left = {2'd0, select_a_info.length} - {2'd0, position[select_port], 2'b00};
     if (carry_left[15]) begin
       carry_bytes = '0;
     end else if (carry_left >= 16'd4) begin
@@ -281,13 +283,13 @@ module output_aligner
     address_start <= payload_start;
     address_part <= part;
     address_idle <= idle_code;
-    address_fields <= {header_length, slot_info[header_slot].key_index, slot_info[header_slot].port_id,
+    address_fields <= {header_length, header_info.key_index, header_info.port_id,
                        18'd0, header_last};
     address_fcs_offset <= fcs_offset;
     address_position <= source_position;
-    address_fcs_term <= slot_info[source_slot].fcs_term;
-    address_rewrite <= slot_info[source_slot].rewrite;
-    address_new_tci <= {slot_info[source_slot].new_pcp, slot_info[source_slot].new_vid};
+    address_fcs_term <= source_info.fcs_term;
+    address_rewrite <= source_info.rewrite;
+    address_new_tci <= {source_info.new_pcp, source_info.new_vid};
     address_carry_bytes <= carry_bytes;
     address_a_carry <= a_carry;
     address_frame <= (select_a_done && select_a_last) || (select_b_data && select_b_done && select_b_fit);

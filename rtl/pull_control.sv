@@ -16,6 +16,7 @@ module pull_control (
 
   output logic        capture_valid,
   output logic [3:0]  capture_port,
+  output logic [3:0]  capture_entry_port,
   output logic        start_valid,
   output logic [3:0]  start_port,
   output logic [13:0] start_words,
@@ -43,6 +44,7 @@ module pull_control (
 
   always_ff @(posedge clk_core) begin
     capture_port <= phy_pull_port;
+    capture_entry_port <= phy_pull_port;
     start_port <= phy_frame_port;
     start_words <= phy_frame_words;
   end

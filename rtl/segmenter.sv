@@ -9,6 +9,8 @@ module segmenter
   // capture stage
   input  logic        capture_valid,
   input  logic [3:0]  capture_port,
+  // a copy of the pulled port for the result queue reads, which keeps their load off the plan
+  input  logic [3:0]  capture_entry_port,
   input  logic        start_valid,
   input  logic [3:0]  start_port,
   input  logic [13:0] start_words,
@@ -20,17 +22,18 @@ module segmenter
   output logic [13:0] gap_words [16],
   output logic [15:0] plan_ok,
 
-  // held frames
-  input  logic [31:0] slot_valid,
-  input  logic [31:0] slot_ready,
-  input  logic [15:0] slot_older,
-  input  slot_info_t  slot_info [32],
-  input  logic [31:0] slot_staged,
-  input  logic [31:0] slot_fetched,
-  output logic [31:0] slot_started,
-  output logic [31:0] slot_dropped,
-  output logic [31:0] slot_release_req,
-  input  logic [31:0] slot_release_ack,
+  // held frames and the result queue
+  input  logic [31:0]  slot_valid,
+  input  logic [63:0]  entry_valid,
+  input  entry_info_t  entry_info [64],
+  input  logic [9:0]   ring_base [64],
+  input  logic [1:0]   entry_tail [16],
+  input  logic [63:0]  entry_staged,
+  input  logic [63:0]  entry_staged_late,
+  input  logic [63:0]  entry_fetched,
+  output logic [63:0]  entry_started,
+  output logic [1:0]   entry_next [16],
+  output logic [63:0]  entry_release,
 
   // select stage, ungated part
   output logic        select_valid,
@@ -44,18 +47,20 @@ module segmenter
   output logic        select_a_done,
   output logic        select_a_last,
   output logic        select_a_drop,
-  output logic [4:0]  select_a_slot,
   output logic        select_b_data,
   output logic        select_b_idle,
   output logic        select_b_fit,
   output logic        select_b_gap,
   output logic        select_b_done,
   output logic [2:0]  select_b_end,
-  output logic [4:0]  select_b_slot,
   output logic [13:0] select_b_length,
   output logic [11:0] select_b_position,
   output logic [13:0] select_words,
   output logic        select_b_resume,
+  output send_info_t  select_a_info,
+  output logic [9:0]  select_a_base,
+  output send_info_t  select_b_info,
+  output logic [9:0]  select_b_base,
   output logic [15:0] record_port_id,
   output logic [1:0]  record_key_index,
 
@@ -78,6 +83,7 @@ module segmenter
     logic        idle_end;
     logic        header_tail;
     logic        ready;
+    logic        ready_late;
     logic [15:0] need_less;
     logic [2:0]  need_low;
     logic        need_small;
@@ -108,6 +114,18 @@ module segmenter
     logic        next_idle_end;
     logic        next_header_tail;
   } word_plan_t;
+
+  function automatic send_info_t send_fields(input entry_info_t info);
+    send_info_t fields;
+    fields.length = info.length;
+    fields.port_id = info.port_id;
+    fields.key_index = info.key_index;
+    fields.rewrite = info.rewrite;
+    fields.new_pcp = info.new_pcp;
+    fields.new_vid = info.new_vid;
+    fields.fcs_term = info.fcs_term;
+    return fields;
+  endfunction
 
   // one word of one port: what ends, what starts, and the port's state after it
   function automatic word_plan_t plan_word(input port_view_t view);
@@ -169,7 +187,7 @@ module segmenter
       gap = !margin_negative && !margin_large && margin_small == {1'b0, plan.a_end} + 4'd1;
     end
 
-    plan.b_data = room && view.ready && (!view.first || view.first_planned) && space
+    plan.b_data = room && (plan.a_end[1] ? view.ready_late : view.ready) && (!view.first || view.first_planned) && space
                && !(gap && !fits && space_is_four);
     plan.b_idle = room && !plan.b_data;
     plan.b_fit = fits;
@@ -221,11 +239,19 @@ module segmenter
   logic [15:0] to_end;
   logic [15:0] idle_end;
   logic [15:0] header_tail;
-  logic [15:0] current_slot;
+  logic [1:0]  current_slot [16];
   logic [15:0] current_last;
 
-  // waiting frame of each port
-  logic [15:0] pending_slot;
+  // fields of the frame in progress and of the waiting frame, copied from the queue for the select stage
+  send_info_t  current_info [16];
+  logic [9:0]  current_base [16];
+  send_info_t  pending_info [16];
+  logic [9:0]  pending_base [16];
+  logic [5:0]  pending_queue [16];
+
+  // waiting frame of each port, and the entry that follows it
+  logic [1:0]  pending_slot [16];
+  logic [1:0]  next_slot [16];
   logic [15:0] pending_loaded;
   logic [13:0] pending_length [16];
   logic [11:0] pending_position [16];
@@ -233,19 +259,21 @@ module segmenter
   logic [15:0] need_less [16];
   logic [16:0] margin [16];
 
-  logic [31:0] slot_done;
+  logic [63:0] slot_done;
+  logic [63:0] slot_dropped;
 
   logic [15:0] pull_hit;
   logic [15:0] start_hit;
   logic [13:0] port_words [16];
   logic [15:0] pending_live;
   logic [15:0] pending_ready;
+  logic [15:0] pending_ready_late;
   port_view_t  port_view [16];
   word_plan_t  port_plan [16];
   logic [15:0] port_fit_start;
   logic [15:0] port_split;
   logic [15:0] load;
-  logic        load_slot [16];
+  logic [1:0]  load_slot [16];
   logic [13:0] load_length [16];
 
   // split fragments: the waiting frame is advanced two cycles after the select stage
@@ -265,14 +293,16 @@ module segmenter
   // per-port views and plans
   always_comb begin
     for (int port = 0; port < 16; port++) begin
-      logic [4:0] slot;
+      logic [5:0] slot;
       pull_hit[port] = capture_valid && capture_port == port[3:0];
       start_hit[port] = start_valid && start_port == port[3:0];
       port_words[port] = start_hit[port] ? start_words : words_left[port];
       slot = {port[3:0], pending_slot[port]};
-      pending_live[port] = pending_loaded[port] && slot_valid[slot] && !slot_done[slot] && !slot_dropped[slot];
-      pending_ready[port] = pending_live[port] && plan_ok[port] && slot_ready[slot] && slot_staged[slot]
-                         && !(slot_started[slot] && fragment_write && fragment_port[3:2] == port[3:2]);
+      pending_live[port] = pending_loaded[port] && entry_valid[slot] && !slot_done[slot] && !slot_dropped[slot];
+      pending_ready[port] = pending_live[port] && plan_ok[port] && entry_staged[slot]
+                         && !(entry_started[slot] && fragment_write && fragment_port[3:2] == port[3:2]);
+      pending_ready_late[port] = pending_live[port] && plan_ok[port] && entry_staged_late[slot]
+                              && !(entry_started[slot] && fragment_write && fragment_port[3:2] == port[3:2]);
 
       port_view[port].mode = mode[port];
       port_view[port].left = left[port];
@@ -280,6 +310,7 @@ module segmenter
       port_view[port].idle_end = idle_end[port];
       port_view[port].header_tail = header_tail[port];
       port_view[port].ready = pending_ready[port];
+      port_view[port].ready_late = pending_ready_late[port];
       port_view[port].need_less = need_less[port];
       port_view[port].need_low = need[port][2:0];
       port_view[port].need_small = need[port] <= 13'd4;
@@ -298,22 +329,15 @@ module segmenter
     end
   end
 
-  // loading the next waiting frame
+  // loading the next waiting frame, in queue order
   always_comb begin
     for (int port = 0; port < 16; port++) begin
-      logic       older;
-      logic [4:0] older_slot;
-      logic [4:0] newer_slot;
-      logic       older_free;
-      logic       newer_free;
-      older = slot_older[port];
-      older_slot = {port[3:0], older};
-      newer_slot = {port[3:0], !older};
-      older_free = slot_valid[older_slot] && !slot_done[older_slot] && !slot_dropped[older_slot];
-      newer_free = slot_valid[newer_slot] && !slot_done[newer_slot] && !slot_dropped[newer_slot];
-      load_slot[port] = older_free ? older : !older;
-      load[port] = !pending_live[port] && !split_busy[port] && (older_free || newer_free);
-      load_length[port] = slot_info[{port[3:0], load_slot[port]}].length;
+      logic [5:0] slot;
+      slot = {port[3:0], next_slot[port]};
+      load_slot[port] = next_slot[port];
+      load[port] = !pending_live[port] && !split_busy[port] && entry_valid[slot] && !slot_done[slot]
+                && !slot_dropped[slot];
+      load_length[port] = entry_info[slot].length;
     end
   end
 
@@ -340,6 +364,8 @@ module segmenter
       if (pull_hit[port] && port_plan[port].b_data) begin
         current_slot[port] <= pending_slot[port];
         current_last[port] <= port_plan[port].b_fit;
+        current_info[port] <= pending_info[port];
+        current_base[port] <= pending_base[port];
       end
     end
   end
@@ -351,7 +377,7 @@ module segmenter
       logic [12:0] fresh_need;
       if (core_reset) begin
         pending_loaded[port] <= 1'b0;
-        pending_slot[port] <= 1'b0;
+        pending_slot[port] <= '0;
         plan_ok[port] <= 1'b0;
       end else if (advance_valid && advance_port == port[3:0]) begin
         pending_length[port] <= pending_length[port] - {advance_words, 2'b00};
@@ -375,6 +401,22 @@ module segmenter
         plan_ok[port] <= pending_live[port];
       end
 
+      // a load never meets a split or a start of the same port, so it is its own enable
+      if (load[port]) begin
+        pending_info[port] <= send_fields(entry_info[{port[3:0], load_slot[port]}]);
+        pending_base[port] <= ring_base[{port[3:0], load_slot[port]}];
+        pending_queue[port] <= entry_info[{port[3:0], load_slot[port]}].queue_id;
+      end
+
+      // queue order: a fab reset drops every entry, so loading resumes at the tail
+      if (core_reset) begin
+        next_slot[port] <= '0;
+      end else if (fab_down) begin
+        next_slot[port] <= entry_tail[port];
+      end else if (port_fit_start[port]) begin
+        next_slot[port] <= pending_slot[port] + 2'd1;
+      end
+
       // read one cycle after need, while plan_ok is still low
       need_less[port] <= {3'd0, need[port]} - 16'd4;
 
@@ -393,35 +435,37 @@ module segmenter
     end
   end
 
-  // slot progress
-  logic [31:0] slot_open;
-  logic [31:0] slot_finished;
-  logic [31:0] slot_finish;
+  // entry progress
+  logic [5:0]  select_a_slot;
+  logic [5:0]  select_b_slot;
+  logic [63:0] slot_open;
+  logic [63:0] slot_finished;
+  logic [63:0] slot_finish;
 
   always_comb begin
-    for (int slot = 0; slot < 32; slot++) begin
-      slot_open[slot] = mode[slot / 2] == MODE_DATA && current_slot[slot / 2] == slot[0];
+    for (int slot = 0; slot < 64; slot++) begin
+      slot_open[slot] = mode[slot / 4] == MODE_DATA && current_slot[slot / 4] == slot[1:0];
     end
   end
 
   always_ff @(posedge clk_segment) begin
-    for (int slot = 0; slot < 32; slot++) begin
+    for (int slot = 0; slot < 64; slot++) begin
       logic [3:0] port;
-      port = slot[4:1];
-      if (core_reset || slot_release_ack[slot]) begin
-        slot_started[slot] <= 1'b0;
+      port = slot[5:2];
+      if (core_reset || entry_release[slot]) begin
+        entry_started[slot] <= 1'b0;
         slot_done[slot] <= 1'b0;
         slot_dropped[slot] <= 1'b0;
-        slot_release_req[slot] <= 1'b0;
+        entry_release[slot] <= 1'b0;
         slot_finished[slot] <= 1'b0;
       end else begin
-        if (pull_hit[port] && port_plan[port].b_data && pending_slot[port] == slot[0]) begin
-          slot_started[slot] <= 1'b1;
+        if (pull_hit[port] && port_plan[port].b_data && pending_slot[port] == slot[1:0]) begin
+          entry_started[slot] <= 1'b1;
           if (port_plan[port].b_fit) begin
             slot_done[slot] <= 1'b1;
           end
         end
-        if (fab_down && slot_started[slot]) begin
+        if (fab_down && entry_valid[slot]) begin
           slot_dropped[slot] <= 1'b1;
         end
         if (slot_finish[slot]) begin
@@ -429,10 +473,10 @@ module segmenter
         end
 
         // a frame that underran may end before all its rows were requested; they are still
-        // requested, so the row count of both domains stays in step, and the slot is freed after
-        if ((slot_finished[slot] && (slot_fetched[slot] || slot_dropped[slot]))
-            || (slot_dropped[slot] && !slot_open[slot] && slot_started[slot])) begin
-          slot_release_req[slot] <= 1'b1;
+        // requested, so the row count of both domains stays in step, and the entry is freed after
+        if ((slot_finished[slot] && (entry_fetched[slot] || slot_dropped[slot]))
+            || (slot_dropped[slot] && !slot_open[slot])) begin
+          entry_release[slot] <= 1'b1;
         end
       end
     end
@@ -502,7 +546,11 @@ module segmenter
     select_b_length <= pending_length[port_now];
     select_b_position <= pending_position[port_now];
     select_words <= port_words[port_now];
-    select_b_resume <= slot_started[{port_now, pending_slot[port_now]}];
+    select_b_resume <= entry_started[{port_now, pending_slot[port_now]}];
+    select_a_info <= current_info[capture_entry_port];
+    select_a_base <= current_base[capture_entry_port];
+    select_b_info <= pending_info[capture_entry_port];
+    select_b_base <= pending_base[capture_entry_port];
   end
 
   // split pipeline: dwords sent, then the waiting frame advanced
@@ -526,25 +574,23 @@ module segmenter
   end
 
   // fragment record of each split frame, at {port, queue}, bank from the port's top bits
-  logic [4:0]  record_slot;
   logic [9:0]  record_address;
   logic [63:0] record_data;
   logic        record_read;
-  logic [4:0]  record_read_slot;
+  logic [5:0]  record_read_slot;
   logic [9:0]  record_read_address;
   logic [1:0]  record_bank;
   logic [63:0] record_word [4];
 
   always_comb begin
-    record_slot = {fragment_port, pending_slot[fragment_port]};
-    record_address = {fragment_port, slot_info[record_slot].queue_id};
+    record_address = {fragment_port, pending_queue[fragment_port]};
     record_data = {18'd0, pending_position[fragment_port], 2'b00, pending_length[fragment_port],
-                   slot_info[record_slot].port_id, slot_info[record_slot].key_index};
+                   pending_info[fragment_port].port_id, pending_info[fragment_port].key_index};
 
     // read on every pull of a port whose waiting frame is a planned resume; the resumed header takes it
     record_read_slot = {port_now, pending_slot[port_now]};
-    record_read = capture_valid && plan_ok[port_now] && slot_started[record_read_slot];
-    record_read_address = {port_now, slot_info[record_read_slot].queue_id};
+    record_read = capture_valid && plan_ok[port_now] && entry_started[record_read_slot];
+    record_read_address = {port_now, pending_queue[port_now]};
   end
 
   // a write takes its bank first; a resume on that bank waits a cycle
@@ -582,6 +628,7 @@ module segmenter
   end
 
   assign fragment_open = any_open;
-  assign wake = (slot_valid != '0) || any_open || fab_down || split_valid || advance_valid || fragment_write;
+  assign entry_next = next_slot;
+  assign wake = (slot_valid != '0) || (entry_valid != '0) || any_open || fab_down || split_valid || advance_valid || fragment_write;
 
 endmodule
