@@ -151,9 +151,10 @@ its address. Slots that still hold such a frame are freed. A frame whose
 first row has not been requested stays in its slot and is fetched again.
 
 The queue, its write multiplexers, the copies for the select stage, the
-arrival times of the staging rows and the start checks add about 45,000
-cells and 7,800 um2 of standard cells with scan. With the outline fixed at
-RTL freeze, starting utilization rises from 52.0% to about 68%.
+arrival times of the staging rows, the start checks and the return register
+add 49,046 cells and 7,945 um2 of standard cells with scan: synthesis gives
+124,614 cells and 19,836 um2 after the scan flop swap. With the outline fixed
+at RTL freeze, starting utilization rises from 52.0% to 68.6%.
 
 Memories
 ~~~~~~~~
@@ -811,7 +812,10 @@ The RTL is frozen at commit 204d791. Its synthesis gives 75,568 cells and
 11,891 um2 of standard cells after the scan flop swap, which with the
 12,937 um2 of macros fills 52.0% of a 244.404 x 195.480 um core (1.25:1).
 The die is 248.724 x 199.800 um, with 2.16 um from the core to each edge.
-The floorplan script holds this outline from now on. Any later RTL change
+The floorplan script holds this outline from now on. Cells added after the
+freeze raise the starting utilization instead (68.6% with the result queue),
+and the floorplan check holds the frozen outline and a starting utilization
+of at most 70%, above which routing was not tried. Any later RTL change
 must name, in its commit, the report, review finding or failing test that
 calls for it.
 

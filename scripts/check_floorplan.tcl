@@ -89,9 +89,13 @@ set least_height 170.6
 puts [format "core %.2f x %.2f um, aspect %.3f, starting utilization %.1f%%" $core_width $core_height [expr {$core_width / $core_height}] $utilization]
 if {$core_height < $least_height} { miss [format "core height %.2f um below %.1f um" $core_height $least_height] }
 if {abs($core_width / $core_height - 1.25) > 0.01} { miss [format "aspect %.3f, not 1.25" [expr {$core_width / $core_height}]] }
-# a core held at its least height may start below 52%
-if {$utilization > 53.0 || ($utilization < 51.0 && $core_height > $least_height + 5.0)} {
-  miss [format "starting utilization %.1f%%, not 52%%" $utilization]
+# The outline was sized for 52% at RTL freeze and stays fixed, so later cells raise the utilization,
+# which the plan bounds at 70% for routing.
+if {abs($core_width - 244.404) > 0.01 || abs($core_height - 195.480) > 0.01} {
+  miss [format "core %.3f x %.3f um, not the 244.404 x 195.480 um frozen at RTL freeze" $core_width $core_height]
+}
+if {$utilization > 70.0} {
+  miss [format "starting utilization %.1f%%, above 70%%" $utilization]
 }
 
 # macros: orientation, places and pin channels
