@@ -393,13 +393,33 @@ dict for {name item} $category {
   }
 }
 
-# routed wire of each branch's tree nets
+# wire of each branch's tree nets: routed length, or the half perimeter of the pins before routing, and the
+# capacitance of the extracted wires
+proc half_perimeter {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {$found} { lappend xs $x; lappend ys $y }
+  }
+  if {[llength $xs] < 2} { return 0 }
+  expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}
+}
+proc wire_capacitance {net} {
+  with_output_to_variable text { report_net -digits 3 [$net getName] }
+  if {[regexp {Wire capacitance:\s*([0-9.]+)} $text -> capacitance]} { return $capacitance }
+  return 0.0
+}
 set branch_wire {}
+set branch_capacitance {}
 dict for {name branch} $tree_branch {
   foreach net [output_nets [$block findInst $name]] {
     set wire [$net getWire]
-    set length [expr {$wire eq "NULL" ? 0 : [$wire getLength]}]
+    set length [expr {$wire eq "NULL" ? [half_perimeter $net] : [$wire getLength]}]
     dict set branch_wire $branch [expr {([dict exists $branch_wire $branch] ? [dict get $branch_wire $branch] : 0) + $length}]
+    if {$wires eq "estimated from the placement"} continue
+    set capacitance [expr {([dict exists $branch_capacitance $branch] ? [dict get $branch_capacitance $branch] : 0) + [wire_capacitance $net]}]
+    dict set branch_capacitance $branch $capacitance
   }
 }
 
@@ -427,7 +447,9 @@ proc print_table {title heading sums {extra {}}} {
 proc leaf_columns {branch} {
   set leaves [expr {[dict exists $::leaf_table $branch] ? [dict get $::leaf_table $branch] : {0 0 0}}]
   set wire [expr {[dict exists $::branch_wire $branch] ? [dict get $::branch_wire $branch] / double($::dbu) : 0}]
-  format " %8.0f %9.1f %9.3f %9.3f" {*}[lrange $leaves 0 0] $wire {*}[lrange $leaves 1 2]
+  set capacitance [expr {[dict exists $::branch_capacitance $branch] ? [dict get $::branch_capacitance $branch] : 0}]
+  if {$::wires ne "estimated from the placement"} { set capacitance [format %.1f $capacitance] } else { set capacitance - }
+  format " %8.0f %9.1f %9s %9.3f %9.3f" {*}[lrange $leaves 0 0] $wire $capacitance {*}[lrange $leaves 1 2]
 }
 
 puts "power in mW at TT, idle and full load"
@@ -435,7 +457,7 @@ print_table "standard cells by kind" kind [dict remove $totals "macros (not coun
 puts [format "  %-34s %8s %9.3f %9.3f" "reported, macros and pads excluded" "" [dict get $reported idle] [dict get $reported full]]
 puts [format "  %-34s %8.0f %9.3f %9.3f" {*}[list macros {*}[dict get $totals "macros (not counted)"]]]
 print_table "clock trees by branch: tree cells and their nets, then the branch's registers" branch \
-  $clock_table [list [format " %8s %9s %9s %9s" registers "wire um" "reg idle" "reg full"] leaf_columns]
+  $clock_table [list [format " %8s %9s %9s %9s %9s" registers "wire um" "wire fF" "reg idle" "reg full"] leaf_columns]
 print_table "registers by unit" unit $register_table
 print_table "combinational logic by unit, shared among the units it feeds" unit $logic_table
 print_table "port paths: buffers and inverters behind each input and ahead of each output" bus $port_table
