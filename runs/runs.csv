@@ -16,3 +16,4 @@ signoff-3,b8cbb96,whole sign-off,+24.4,0,-0.6,13 congested gcell edges (max 3 H 
 signoff-4,c387b69,whole sign-off (stopped),-0.8,-0.8,,1 congested gcell edge,0,94264,,244.404 x 195.480,end to end in a fresh clone (route-6); stopped after slack: func setup SS -0.8 ps on start_fits[3] behind two ECO hold buffers; drc ir audit record not run
 route-6,e1bb48c,routed and ECO,+11.7,0,+9.2,1 congested gcell edge,0,94220,13464.7,244.404 x 195.480,RTL of 204d791 (frozen); built end to end in a fresh clone; held port buffers; ECO buffered 134 inputs for shift hold at FF; idle power 18.46%
 signoff-5,e1bb48c,whole sign-off,+11.7,0,+7.9,1 congested gcell edge,0,94220,13464.7,244.404 x 195.480,layout of route-6; SIGNOFF PASS (28 passed); own checks pass but idle power
+power-1,ad7aa63,clock tree (trial),+14.3,0,+10.0,not routed,not routed,,13197.5,244.404 x 195.480,route-6 idle power split by clock branch and unit (read return 1.304 mW); ungated registers boxed west of the core_clk pin: ungated tree 2044 to 358 um but fab_clk leaves 376.0 ps and skew 133.0 ps; without the crossing registers fab_clk skew 96.4 ps; box not committed; layout scripts in the work tree
