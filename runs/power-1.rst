@@ -221,7 +221,10 @@ bits instead of 727, all of them at the pin end, ahead of the held port
 buffers. On the routed wires these paths hold with far more than the 10 ps
 margin, so most of the added buffers are surplus. The worst hold path of
 ``tm_read_data[100]`` into its regfile at FF reads +89.6 ps through 8 hold
-buffers in route-6, against +38.0 ps through 3 in route-5.
+buffers in route-6, against +38.0 ps through 3 in route-5. Over all 256 data
+pins of the regfiles the routed hold slack at FF spans +43.2 to +92.2 ps
+(median +60.6 ps) in route-6, and +15.0 to +64.8 ps (median +36.6 ps) in
+route-5.
 
 .. list-table:: Read-return path, route-5 against route-6
    :header-rows: 1
