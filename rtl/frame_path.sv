@@ -50,6 +50,7 @@ module frame_path
   logic        capture_valid;
   logic [3:0]  capture_port;
   logic [3:0]  capture_entry_port;
+  logic        frames_held;
   logic        start_valid;
   logic [3:0]  start_port;
   logic [13:0] start_words;
@@ -76,6 +77,7 @@ module frame_path
     .capture_valid   (capture_valid),
     .capture_port    (capture_port),
     .capture_entry_port (capture_entry_port),
+    .frames_held     (frames_held),
     .start_valid     (start_valid),
     .start_port      (start_port),
     .start_words     (start_words),
@@ -182,6 +184,7 @@ module frame_path
     .record_port_id    (record_port_id),
     .record_key_index  (record_key_index),
     .fragment_open     (fragment_open),
+    .frames_held       (frames_held),
     .wake              (segment_wake)
   );
 

@@ -2,6 +2,7 @@ module pull_control (
   input  logic        clk_core,
   input  logic        core_reset,
   input  logic        core_stop,
+  input  logic        frames_held,
 
   input  logic        phy_pull_valid,
   input  logic [3:0]  phy_pull_port,
@@ -31,6 +32,16 @@ module pull_control (
   logic [15:0] pull_hit;
   logic [15:0] start_hit;
 
+  // The copy for the result queue reads follows the pins only while a frame is held, so the wide port
+  // multiplexers behind it stand still while every port sends idle frames.
+  always_ff @(posedge clk_core) begin
+    if (core_reset) begin
+      capture_entry_port <= '0;
+    end else if (frames_held) begin
+      capture_entry_port <= phy_pull_port;
+    end
+  end
+
   // capture
   always_ff @(posedge clk_core) begin
     if (core_reset || core_stop) begin
@@ -44,7 +55,6 @@ module pull_control (
 
   always_ff @(posedge clk_core) begin
     capture_port <= phy_pull_port;
-    capture_entry_port <= phy_pull_port;
     start_port <= phy_frame_port;
     start_words <= phy_frame_words;
   end

@@ -65,6 +65,7 @@ module segmenter
   output logic [1:0]  record_key_index,
 
   output logic        fragment_open,
+  output logic        frames_held,
   output logic        wake
 );
 
@@ -628,6 +629,7 @@ module segmenter
   end
 
   assign fragment_open = any_open;
+  assign frames_held = any_open || (entry_valid != '0);
   assign entry_next = next_slot;
   assign wake = (slot_valid != '0) || (entry_valid != '0) || any_open || fab_down || split_valid || advance_valid || fragment_write;
 
