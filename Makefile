@@ -382,6 +382,18 @@ doc/images/balloch_dsf_routed.png: $(STAMPS)/picture_routed.sha
 	  openroad -no_init -exit flow/picture_routed.tcl > $(BUILD)/final/picture.log 2>&1
 	cp $(BUILD)/final/routed.png $@
 
+# clock regions of the routed design, with the macros named and the wires left out
+.PHONY: picture-regions
+REGIONS_DEF ?= $(BUILD)/final/balloch_dsf.def
+REGIONS_WORK ?= $(BUILD)/regions
+REGIONS_CAPTION ?=
+picture-regions:
+	mkdir -p $(REGIONS_WORK) doc/images
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(REGIONS_DEF) TABLE_FILE=$(REGIONS_WORK)/regions.txt \
+	  openroad -no_init -exit flow/picture_regions.tcl > $(REGIONS_WORK)/regions.log 2>&1
+	$(PYTHON) flow/picture_regions.py $(REGIONS_WORK)/regions.txt doc/images/balloch_dsf_regions.png --caption '$(REGIONS_CAPTION)'
+	grep '^regions:' $(REGIONS_WORK)/regions.log
+
 # design and bench
 bench:
 	mkdir -p build/ci
