@@ -103,6 +103,52 @@ if {[llength [reported_nets $report]]} {
   utl::error FLW 922 "eco: nets still have violations: [join [reported_nets $report] {, }]"
 }
 
+# functional setup and slew at SS on the routed wires
+# Sign-off of the first layout with the result queue found one endpoint 3.3 ps short of setup at SS and 343 ps of
+# slew at a clock gate's SE pin on test_mode, which the repairs never saw because the functional constraints hold it
+# constant. The held inputs are freed here, and repair works on this stage's own extraction with a setup margin of
+# 10 ps. Only new and resized cells may move, and only their nets are routed again.
+set ::clock_tree_built 1
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+set spef [file rootname $::env(ECO_DRC_REPORT)]_setup.spef
+write_spef $spef
+read_spef $spef
+read_sdc $::env(FUNCTIONAL_SDC)
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports {test_mode scan_en}]
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+open_rows $block
+repair_design
+repair_timing -setup -setup_margin 10 -sequence "sizeup,vt_swap,buffer" -skip_last_gasp -skip_pin_swap -skip_gate_cloning -skip_size_down
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+  }
+}
+close_rows
+puts "eco: setup and slew repair changed [llength $changed] cells"
+if {[llength $changed]} {
+  set touched {}
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { lappend touched [$net getName] }
+    }
+  }
+  set report [file rootname $::env(ECO_DRC_REPORT)]_setup.rpt
+  route_again $block [lsort -unique $touched] $report
+  filler_placement $::fillers
+  set report [drc_rounds $block $report setup]
+  set report [pin_buffers $block $report]
+}
+
 # shift-mode hold at FF on the routed wires
 # The tree stage repairs shift-mode hold on estimated wires, and a few port paths still came out short on the routed
 # design (signoff-3: -0.6 ps at FF, phy_frame_port into the pull capture registers). A register input under the
