@@ -164,11 +164,13 @@ that test or run exists and passes.
        rest idle. ``out_gbps`` counts idle words too and still reports
        159.25.
      - high
-     - Held by reasoning. Not fixed in this revision, since the slot release
-       point and the result queue are unchanged.
-     - workload run, which is to report the idle share of backlogged ports
-       as a figure
-     - open
+     - A slot is freed once its last row is granted, and up to four frames a
+       port are sent from the result queue. The workload run reports the idle
+       rate as ``idle_gbps``.
+     - burst run, backlog phases (64-byte frames, alone and with every port
+       loaded)
+     - closed: no idle frame other than the fill after the first frame
+       (runs/queue-1)
    * - S4
      - A refill of an open frame waited behind prefetches of 15 other ports
        in the request queue, and the frame underran although both interface
@@ -211,10 +213,14 @@ that test or run exists and passes.
        words. Found by reasoning during the staging derivation and by the
        workload figure.
      - high
-     - Not fixed in this revision. A fix must keep the refill margin of the
-       staging derivation.
-     - workload run (payload_gbps figure)
-     - open
+     - Rows raised at a free are refills, and a frame starts once each of
+       its first 8 rows is staged or will arrive before it is needed (rows
+       T1 to T3). Payload rises to 153.0 to 154.5 Gb/s over four seeds.
+       A frame after one that ends in a partly filled staging row can still
+       wait one or two pulls under the burst bound.
+     - workload run (payload_gbps, idle_gbps)
+     - open: 1.38 to 2.74 Gb/s of idle frames against the goal of 1.6
+       (runs/queue-1, signoff/pending)
    * - T1
      - At a frame boundary the next frame's last rows land in the staging
        rows that the end of the frame before frees, 2 to 3 pulls before its
