@@ -361,9 +361,13 @@ lookup, translation and FCS correction are done, and one of these holds:
 
 * the frame's remaining bytes are all staged,
 * the port's 8 staging rows are all filled with the frame's rows,
-* the frame has not started, its first 7 rows are staged, and the port's
-  eighth row has been requested or still holds the last row of the frame
-  before it.
+* the frame has not started, its first 3 rows are staged, and each other row
+  of its first 8 is staged or requested early enough to be staged before
+  the burst bound lets the port's pulls reach it (the design plan derives
+  the timing), or the eighth row still holds the last row of the frame
+  before it,
+* the frame has started and was split at a downstream frame end, so its
+  rest may be resumed at once.
 
 A port sends an idle frame only while its next frame is not ready in this
 sense, or as the fill at the end of a downstream frame that the rules below
