@@ -319,16 +319,12 @@ the next cycles, so the first 3 rows must be staged. Row *j* (3 to 7) is read
 no sooner than the (2\ *j* + 1)-th pull from the header, which the burst
 bound places at least 32\ *j* - 64 cycles after it, or 32\ *j* - 48 cycles
 when the header stands at byte 8 or 12 of its word and carries no payload.
-For each staging row fetch records, in the cycle that writes its request
-into the request FIFO, the last cycle in which the row can still be unseen
-by the select stage: 109.9 ns after that write (the loop below without the
-raise and the queueing), rounded up to 137 cycles, one more for the write
-edge, and 1.25 ns for each request ahead in the FIFO, counted as 2 cycles.
-The check runs in the cycle before the header's capture, so the select stage
-of the pull that first reads row *j* comes at least 32\ *j* - 63 cycles
-after it (32\ *j* - 47 in the late case), and the frame is ready when every
-row that is not staged can be seen by then. These are the loop's own worst
-cases, with no margin beyond them. The eighth
+For each staging row fetch records the latest arrival at the select stage
+when the request is granted: 110.7 ns (138 cycles) with an empty request
+queue, the loop below without the queueing and the raise, plus 1.25 ns for
+each request ahead, counted as 2 cycles, and 2 cycles of margin. The frame is
+ready when every row that is not staged arrives no later than its first read,
+with 2 cycles allowed for the check running ahead of the header. The eighth
 row may still hold the last row of the frame before, which the header's pull
 or an earlier one frees, and it is then raised as a refill and arrives within
 the 156-cycle loop, against 32 x 7 - 64 = 160 cycles. Before this condition,

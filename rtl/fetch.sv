@@ -257,10 +257,10 @@ module fetch
     end
   end
 
-  // latest arrival of each staging row at the select stage, written in the push cycle: 109.9 ns after
-  // the push (pointer crossing, issue, read latency, return register, staging write and write pointer
-  // crossing), 137 cycles rounded up, plus the push edge, and 1.25 ns more for each request ahead,
-  // counted as two core cycles
+  // latest arrival of each staging row at the select stage: 110.7 ns after the grant with an empty
+  // request queue (push, pointer crossing, issue, read latency, return register, staging write and
+  // write pointer crossing), and 1.25 ns more for each request ahead, counted as two core cycles.
+  // It is written at the push, a cycle after the grant.
   always_ff @(posedge clk_segment) begin
     if (core_reset) begin
       cycle <= '0;
@@ -268,7 +268,7 @@ module fetch
       cycle <= cycle + 9'd1;
     end
     if (push_valid) begin
-      arrival[push_port][push_base[2:0]] <= cycle + 9'd138 + {3'd0, push_queued, 1'b0};
+      arrival[push_port][push_base[2:0]] <= cycle + 9'd139 + {3'd0, push_queued, 1'b0};
     end
   end
 
@@ -375,8 +375,8 @@ module fetch
   end
 
   // Before it starts, a frame is also ready when each of its first eight rows is staged or will arrive in
-  // time: under the burst bound row j (3 to 7) is read at the select stage no sooner than 32 j - 64
-  // cycles after the header's, and the check runs one cycle ahead of that stage's counter. A header at byte 8 or 12 of its word carries no
+  // time: under the burst bound row j (3 to 7) is read no sooner than 32 j - 64 cycles after the header,
+  // and the check runs up to two cycles ahead of it. A header at byte 8 or 12 of its word carries no
   // payload, which puts every row a pull later (the late view). The eighth row may still hold the last
   // row of the frame before, which frees it by the header and is then a refill. A row counts as
   // requested once its arrival is written, a cycle after the grant. The waiting frame's
@@ -430,9 +430,9 @@ module fetch
             ready = ready && ({1'b0, row} < requested_rows || ring_full);
             ready_late = ready_late && ({1'b0, row} < requested_rows || ring_full);
           end else begin
-            ready = ready && {1'b0, row} < requested_rows && (left[8] || {1'b0, left} + 10'd63 <= first_read);
+            ready = ready && {1'b0, row} < requested_rows && (left[8] || {1'b0, left} + 10'd66 <= first_read);
             ready_late = ready_late && {1'b0, row} < requested_rows
-                         && (left[8] || {1'b0, left} + 10'd47 <= first_read);
+                         && (left[8] || {1'b0, left} + 10'd50 <= first_read);
           end
         end
       end
