@@ -40,10 +40,10 @@ frame-end fill included.
      - 1.79 to 4.16
      - seeds 1 to 3; the 64-byte backlog sends no idle frame
    * - start timed on the loop's own worst cases, without the 5 cycles of
-       margin (f31d6b9)
+       margin (f31d6b9, taken back in c5b97b3)
      - 153.0 to 154.5
      - 1.38 to 2.74
-     - seeds 1 to 4
+     - seeds 1 to 4; not in the release
 
 The last row is the committed design. Its remaining idle frames come at frame
 boundaries. The next frame's last rows land in the staging rows that the end
@@ -63,13 +63,19 @@ frames could take their entry after the first row, the loaded phase sent 258
 idle frames: a frame whose rows were free waited for an entry, its port
 stopped streaming, and its rows fell back to the two-prefetch limit.
 
-The locked goal of at most 1.6 Gb/s of idle frames is met on one seed of
-four (1.38 Gb/s) and missed on the others (2.53 to 2.74 Gb/s), so it stands
-in ``signoff/pending``. The figure moves by more than 1 Gb/s between seeds and
-with one cycle of the start timing, because each boundary that misses costs
-a whole pull. Three attempts are listed above (slot release with the queue,
-streaming refills with the timed start, the entry taken after the first row
-with immediate resume and exact timing). What would be tried next is a finer need
-time for each row, from the header's byte offset and the port's recent pulls,
-which cannot beat the burst bound, or staging beyond 8 rows a port, which
-the architecture does not have.
+The released design is that of 19a4cd2 (the row of 2371990 above, with the
+queue's port copy held at idle, which changes only power). Over seeds 1 to 8
+its workload run gave 151.7 to 154.2 Gb/s of payload and 1.37 to 4.16 Gb/s of
+idle frames, and the sign-off command's own bench run 154.21 and 1.82. The
+locked goal of at most 1.6 Gb/s of idle frames is therefore missed, and it
+stands in ``signoff/pending``. The figure moves by more than 1 Gb/s between
+seeds and with one cycle of the start timing, because each boundary that
+misses costs a whole pull. Three attempts are listed above (slot release with
+the queue, streaming refills with the timed start, the entry taken after the
+first row with immediate resume). A fourth, the exact timing of f31d6b9, met
+the goal on one seed of four; its layout stalled in the ECO stage's detailed
+routing at the staging register files' pins and was taken back so that a
+finished layout could be signed off. What would be tried next is that exact
+timing with a routed layout, and a need time for each row from the port's
+recent pulls, which cannot beat the burst bound. Staging beyond 8 rows a port
+would remove the cause, and the architecture does not have it.
