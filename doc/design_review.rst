@@ -215,12 +215,13 @@ that test or run exists and passes.
      - high
      - Rows raised at a free are refills, and a frame starts once each of
        its first 8 rows is staged or will arrive before it is needed (rows
-       T1 to T3). Payload rises to 153.0 to 154.5 Gb/s over four seeds.
+       T1 to T3). Payload rises to 151.7 to 154.2 Gb/s over eight seeds.
        A frame after one that ends in a partly filled staging row can still
        wait one or two pulls under the burst bound.
      - workload run (payload_gbps, idle_gbps)
-     - open: 1.38 to 2.74 Gb/s of idle frames against the goal of 1.6
-       (runs/queue-1, signoff/pending)
+     - open: 1.37 to 4.16 Gb/s of idle frames over eight seeds, 1.82 in
+       the sign-off bench, against the goal of 1.6 (runs/queue-1,
+       signoff/pending)
    * - T1
      - At a frame boundary the next frame's last rows land in the staging
        rows that the end of the frame before frees, 2 to 3 pulls before its
@@ -247,7 +248,7 @@ that test or run exists and passes.
      - A started frame is always ready to resume, because each of its rows
        was raised at the free of the row eight before it.
      - split run, workload run
-     - open until the runs on the final RTL
+     - closed: both runs pass on the RTL of 19a4cd2
    * - T3
      - A prefetch counts as queued until the core side sees it leave the
        request FIFO, about 9 ns, so the two-prefetch limit allows 0.18
@@ -258,7 +259,7 @@ that test or run exists and passes.
        refills and pass the limit, so only ports that had stopped streaming
        use prefetches.
      - burst run (backlog phase with every port loaded)
-     - open until the runs on the final RTL
+     - closed: no idle frame other than the fill (runs/queue-1)
    * - T4
      - Added cells raise utilization of the frozen outline from 52% to about
        59% by the revision's estimate.
@@ -267,7 +268,7 @@ that test or run exists and passes.
        replace the 64-way read multiplexers. The plan states the measured
        utilization.
      - floorplan report of the rebuilt layout
-     - open until the rebuilt layout
+     - closed: 68.6% on route-7, inside the floorplan check's 70%
    * - T5
      - The eighth-row margin of the revision was 176 cycles and 16.2 ns; with
        the header at byte 0 or 4 the eighth row is needed by the 15th pull,
@@ -302,14 +303,15 @@ that test or run exists and passes.
        the credit can lead that request at the pins by at most 12
        ``fab_clk`` cycles.
      - credit checks in every run
-     - open until the runs on the final RTL
+     - closed: every run passes; credits led their request by at most 1
+       ``fab_clk`` cycle in the runs made
    * - T9
      - The ``core_rst_n`` row of the reset table did not name the result
        queue or say that frames whose slots were already freed are dropped.
      - medium
      - Added to the table.
      - core_reset run
-     - open until the runs on the final RTL
+     - closed: the run passes
    * - T10
      - The queue-full wait is not one or two cycles: five frames of 64 bytes
        can hold rows, and the fifth waits for the first frame's last two
@@ -318,7 +320,7 @@ that test or run exists and passes.
      - A frame's rows are requested without an entry, and the frame takes
        an entry as soon as one frees, so only the entry waits.
      - burst run (backlog phases)
-     - open until the runs on the final RTL
+     - closed: both phases pass
    * - T11
      - Refilling a released slot takes about 70 cycles, not 40.
      - low
