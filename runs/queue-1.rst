@@ -75,7 +75,10 @@ the queue, streaming refills with the timed start, the entry taken after the
 first row with immediate resume). A fourth, the exact timing of f31d6b9, met
 the goal on one seed of four; its layout stalled in the ECO stage's detailed
 routing at the staging register files' pins and was taken back so that a
-finished layout could be signed off. What would be tried next is that exact
+finished layout could be signed off. Later, ``signoff run --only bench,goals``
+on a copy of bcd7def with the ``rtl/fetch.sv`` of f31d6b9 gave 153.88 Gb/s of
+payload and 1.97 Gb/s of idle frames on the sign-off command's own draw,
+more than the 1.82 of the released design, so it was not built again. What would be tried next is that exact
 timing with a routed layout, and a need time for each row from the port's
 recent pulls, which cannot beat the burst bound. Staging beyond 8 rows a port
 would remove the cause, and the architecture does not have it.
