@@ -212,6 +212,66 @@ foreach gated_net $::fab_gated_nets {
     [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
 }
 
+# fab branches to one insertion target
+# Hung at the fab root, a gate's registers still come later than the fab registers without a gate, by the gate and
+# its own tree, and the read-return gate's tree is the longest. The port registers of fab_clk then spread by more than
+# sign-off's 5% of the period around their mean, and the fab leaves by more than the trunk's skew limit (sign-off run
+# signoff-6: 81.0 ps at SS; trunk report 122.3 ps). As with the regions above, each shorter gated tree gets delay
+# buffers behind its gate, and the registers without a gate get them between the root net and their own tree, until
+# each centres on the latest gated tree.
+proc fab_direct_sinks {} {
+  lmap pin [tree_sinks $::fab_net 0] { expr {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]] ? [continue] : $pin} }
+}
+set fab_centres {}
+foreach gated_net $::fab_gated_nets {
+  dict set fab_centres $gated_net [midpoint [late_arrivals [tree_sinks $gated_net]]]
+}
+set fab_target [tcl::mathfunc::max {*}[dict values $fab_centres]]
+puts [format "clock balance: fab insertion target %.1f ps" $fab_target]
+foreach gated_net $::fab_gated_nets {
+  set gate [driver_of_net $gated_net]
+  lassign [centre_of $block $gate] gate_x gate_y
+  set centre [dict get $fab_centres $gated_net]
+  set step 20.0
+  set added 0
+  unset_dont_touch $gate
+  while {$fab_target - $centre > $step / 2 && $added < 16} {
+    insert_buffer -net $gated_net -buffer_cell BUFx4_ASAP7_75t_L \
+      -location [list [expr {double($gate_x) / $dbu}] [expr {double($gate_y) / $dbu}]] -buffer_name clock_delay -net_name clock_delay
+    lappend ::balance_buffers [get_full_name [get_cells -of_objects [get_pins -of_objects [get_nets $gated_net] -filter "direction == input"]]]
+    estimate_parasitics -placement
+    set new_centre [midpoint [late_arrivals [tree_sinks $gated_net]]]
+    set step [expr {max(5.0, $new_centre - $centre)}]
+    set centre $new_centre
+    incr added
+  }
+  set_dont_touch $gate
+  puts [format "clock balance: %s %2d delay buffers, centre %.1f ps" [get_full_name $gate] $added $centre]
+}
+# the tree of the registers without a gate starts at the tree builder's buffers on the root net
+set direct_pins [lmap pin [get_pins -of_objects [get_nets $::fab_net] -filter "direction == input"] {
+  expr {[string match clkbuf* [get_full_name [get_cells -of_objects $pin]]] ? [get_full_name $pin] : [continue]}
+}]
+set centre [midpoint [late_arrivals [fab_direct_sinks]]]
+set step 20.0
+set added 0
+lassign [centre_of $block [get_cells -of_objects [get_pins [lindex $direct_pins 0]]]] direct_x direct_y
+while {[llength $direct_pins] && $fab_target - $centre > $step / 2 && $added < 24} {
+  insert_buffer -load_pins $direct_pins -buffer_cell BUFx4_ASAP7_75t_L \
+    -location [list [expr {double($direct_x) / $dbu}] [expr {double($direct_y) / $dbu}]] -buffer_name clock_delay -net_name clock_delay
+  set buffer [driver_of_net [get_nets -of_objects [get_pins [lindex $direct_pins 0]]]]
+  lappend ::balance_buffers [get_full_name $buffer]
+  set direct_pins [list [get_full_name [get_pins -of_objects $buffer -filter "direction == input"]]]
+  estimate_parasitics -placement
+  set new_centre [midpoint [late_arrivals [fab_direct_sinks]]]
+  set step [expr {max(5.0, $new_centre - $centre)}]
+  set centre $new_centre
+  incr added
+}
+set arrivals [late_arrivals [fab_direct_sinks]]
+puts [format "clock balance: fab registers without a gate, %d delay buffers, late arrival %.1f to %.1f ps" $added \
+  [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+
 # macro clock pins back on their region's tree
 # Each macro gets its own buffer beside its clock pin, fed from the tree level whose arrival brings the pin
 # nearest to the insertion target (for fab_clk, to its registers), because a far leaf or the pin's load alone would make it late.
