@@ -19,3 +19,5 @@ signoff-5,e1bb48c,whole sign-off,+11.7,0,+7.9,1 congested gcell edge,0,94220,134
 power-1,ad7aa63,clock tree (trial),+14.3,0,+10.0,not routed,not routed,,13197.5,244.404 x 195.480,route-6 idle power split by clock branch and unit (read return 1.304 mW); ungated registers boxed west of the core_clk pin: ungated tree 2044 to 358 um but fab_clk leaves 376.0 ps and skew 133.0 ps; without the crossing registers fab_clk skew 96.4 ps; box not committed; layout scripts in the work tree
 route-7a,2371990,routed and ECO,+32.2,0,not judged,65 gcell edges one track short,0,,20508.9,244.404 x 195.480,result queue and timed start; timing and electrical sign-off fail: setup -3.3 ps on one endpoint and test_mode slew 343 ps at a gate's SE pin
 route-7,19a4cd2,routed and ECO,+14.4,0,+1.6,40 gcell edges one track short,0,160622,20702.4,244.404 x 195.480,queue port copy held at idle; ECO of 4d11a9d repairs setup and slew (321 cells); timing and electrical sign-off pass; idle power 9.18%
+route-8,bcd7def,routed and ECO,+14.4,0,+1.6,40 gcell edges one track short,0,160943,22420.8,244.404 x 195.480,make final of bcd7def in an empty build folder; equals route-7; trunk report misses fab_clk skew 122.3 ps
+signoff-6,bcd7def,whole sign-off,+14.4,0,+1.6,40 gcell edges one track short,0,160943,22420.8,244.404 x 195.480,layout of route-8; SIGNOFF FAIL on clocks port_skew fab_clk at SS (81.0 ps against 62.5) and open goal bench_idle_gbps 1.82; own checks pass but the trunk report
