@@ -598,9 +598,16 @@ traffic manager's inputs and is an ordinary full-cycle path.
 Each gate has its own tree, which puts its registers later than the 102 fab
 registers without a gate. After the trees are built every gate gets a
 buffer ahead of its clock pin, hung from the fab tree level that brings its
-registers nearest to the others. On the routed design the fab domain spans
-209.9 to 269.3 ps (skew 59.4 ps, run route-3). At idle the 938 fab
-registers then take 0.10 mW at TT instead of 0.95 mW.
+registers nearest to the others. Hung at the root, the read-return gate's
+tree still ends about 170 ps after the registers without a gate, so the fab
+branches are then brought to one insertion target, the latest gated tree's
+centre: each shorter gated tree gets delay buffers behind its gate, and the
+registers without a gate get them between the fab root and their own tree,
+as the ``core_clk`` regions do. Without that step the fab domain spread by
+122.3 ps and its port registers by 81 ps about their mean (run signoff-6);
+with it the fab leaves span 260.3 to 318.9 ps (skew 58.6 ps, run route-9).
+At idle the fab registers take 0.10 mW at TT instead of 0.95 mW (run
+route-3).
 
 ``csr_clk``
 ~~~~~~~~~~~
