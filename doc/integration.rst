@@ -7,8 +7,9 @@ functional clocks and a scan clock, and has one supply pair and 659 signal
 pins on its south, north and west edges. This manual gives what the chip
 needs to place, connect, time, power and test the block. The ports and their
 protocols are defined in the Balloch-DSF interface specification and the
-block's structure in the Balloch-DSF design plan. Figures marked route-6 are
-those of that layout, and the views of each build give them again.
+block's structure in the Balloch-DSF design plan. Figures marked route-9 are
+those of that layout, the one of release 1.0, and the views of each build
+give them again.
 
 Outline and layers
 ------------------
@@ -52,9 +53,9 @@ for hold on every clock. The jitter of the chip's clocks at the block's pins
 must stay within them.
 
 Each clock has its own tree inside the block, and ``core_clk`` has a
-regionally gated trunk. On route-6 at SS the leaves see ``core_clk`` 245.8 to
-302.7 ps after its pin, ``fab_clk`` 234.8 to 274.4 ps after its pin and
-``csr_clk`` 386.0 to 395.4 ps after the ``core_clk`` pin (Balloch-DSF clock
+regionally gated trunk. On route-9 at SS the leaves see ``core_clk`` 281.9 to
+332.3 ps after its pin, ``fab_clk`` 260.3 to 318.9 ps after its pin and
+``csr_clk`` 385.2 to 390.4 ps after the ``core_clk`` pin (Balloch-DSF clock
 trunk and idle power report). The timing models carry these insertions in
 their arcs, so chip timing with the models accounts for them.
 
@@ -68,7 +69,7 @@ Forwarded register clock
 
 The register fabric must sample and drive every ``csr_*`` port on the rising
 edge of ``csr_clk_out``. The block tunes that edge at its pin to the mean
-arrival at its own ``csr_clk`` registers (2.1 ps off on route-6 at SS), so
+arrival at its own ``csr_clk`` registers (3.3 ps off on route-9 at SS), so
 the fabric and the block launch and capture on the same edge. ``csr_clk_out``
 keeps running through a reset of any one domain and stops only while all
 three resets are asserted together.
@@ -83,7 +84,7 @@ checked at the launching edge. Flat chip timing with the block's netlist,
 SPEF and functional SDC needs neither. ``make handoff`` prints the edge for
 each corner of the build.
 
-.. list-table:: ``csr_clk_out`` edge at the pin after the ``core_clk`` pin, route-6, with the 5% derates of the SDC
+.. list-table:: ``csr_clk_out`` edge at the pin after the ``core_clk`` pin, route-9, with the 5% derates of the SDC
    :header-rows: 1
    :widths: 20 40 40
 
@@ -91,14 +92,14 @@ each corner of the build.
      - Early (ps)
      - Late (ps)
    * - SS
-     - 332.8
-     - 383.4
+     - 326.3
+     - 376.9
    * - TT
-     - 248.1
-     - 284.8
+     - 245.8
+     - 282.6
    * - FF
-     - 199.9
-     - 229.2
+     - 199.6
+     - 229.0
 
 Resets
 ------
@@ -298,7 +299,7 @@ south edge, the ``phy_*`` pins within 30 to 70% of the width, and the
 ``tm_*`` pins and ``fab_clk`` between 10 um from the west corner and 4 um
 short of the lookup banks. Each pin is a 0.024 x 0.084 um shape at the edge.
 
-.. list-table:: Pins, route-6
+.. list-table:: Pins, route-9
    :header-rows: 1
    :widths: 10 8 8 26 48
 
@@ -310,13 +311,13 @@ short of the lookup banks. Each pin is a 0.024 x 0.084 um shape at the edge.
    * - south
      - M5
      - 158
-     - x 74.6 to 174.0 um
+     - x 74.7 to 174.1 um
      - ``core_clk`` (x 124.4 um), ``phy_*``
    * - north
      - M5
      - 364
-     - x 10.0 to 121.2 um
-     - ``fab_clk`` (x 112.3 um), ``tm_*``
+     - x 10.0 to 121.3 um
+     - ``fab_clk`` (x 118.7 um), ``tm_*``
    * - west
      - M4
      - 137
@@ -341,13 +342,13 @@ abstract blocking M1 to M7 over the die, the chip grid reaches the straps at
 those two edges, with M6 straps of its own at the same heights.
 
 The block's own static IR drop is limited to 2.5% of the supply on each rail
-(design plan, Routing and power). Sign-off measured 0.48% on ``VDD`` and
-0.66% on ``VSS`` (run record signoff-5), with every M6 pin shape held at the
+(design plan, Routing and power). Sign-off measured 0.51% on ``VDD`` and
+0.47% on ``VSS`` (run record signoff-7), with every M6 pin shape held at the
 ideal supply and the macros at their estimated power. The drop of the chip's
 grid up to the block's edges, and along the M6 straps from where the chip
 feeds them, adds to these figures, and the chip must keep the sum within its
-own budget. The power figure of the same sign-off is 87.8 mW at TT, of
-which the macros' share is an estimate.
+own budget. The power figure of the same sign-off is 103.8 mW at TT on the
+workload run, of which the macros' share is an estimate.
 
 Scan
 ----
@@ -365,7 +366,7 @@ Every flop drives the next scan input from its inverting output, so a chain
 with an odd number of flops returns its data inverted. The stitching lines
 of the placement log give the length and the end flops of each chain.
 
-.. list-table:: Chains, route-6
+.. list-table:: Chains, route-9
    :header-rows: 1
    :widths: 20 40 40
 
@@ -374,13 +375,13 @@ of the placement log give the length and the end flops of each chain.
      - Flops
    * - 0 to 4
      - ``core_clk``
-     - 2,273 each
+     - 4,172 each
    * - 5
      - ``core_clk``
-     - 2,270
+     - 4,170
    * - 6
      - ``fab_clk``
-     - 932
+     - 1,193
    * - 7
      - ``csr_clk``
      - 740
