@@ -21,3 +21,5 @@ route-7a,2371990,routed and ECO,+32.2,0,not judged,65 gcell edges one track shor
 route-7,19a4cd2,routed and ECO,+14.4,0,+1.6,40 gcell edges one track short,0,160622,20702.4,244.404 x 195.480,queue port copy held at idle; ECO of 4d11a9d repairs setup and slew (321 cells); timing and electrical sign-off pass; idle power 9.18%
 route-8,bcd7def,routed and ECO,+14.4,0,+1.6,40 gcell edges one track short,0,160943,22420.8,244.404 x 195.480,make final of bcd7def in an empty build folder; equals route-7; trunk report misses fab_clk skew 122.3 ps
 signoff-6,bcd7def,whole sign-off,+14.4,0,+1.6,40 gcell edges one track short,0,160943,22420.8,244.404 x 195.480,layout of route-8; SIGNOFF FAIL on clocks port_skew fab_clk at SS (81.0 ps against 62.5) and open goal bench_idle_gbps 1.82; own checks pass but the trunk report
+route-9,c3e4993,routed and ECO,+11.8,0,+2.6,24 gcell edges one track short,0,161824,22420.8,244.404 x 195.480,fab_clk branches balanced to one target; fab port registers 285.0 to 318.7 ps at SS; trunk report every target met; idle power 9.00%
+signoff-7,c3e4993,whole sign-off,+11.8,0,+2.6,24 gcell edges one track short,0,161824,22420.8,244.404 x 195.480,layout of route-9; SIGNOFF OPEN (27 passed; open: goals bench_idle_gbps 1.82); own checks all pass; release 1.0
