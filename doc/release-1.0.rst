@@ -53,7 +53,13 @@ Open items
   staging lanes; the detailed router and the ECO stage end with no violation.
 * Hold at FF into the lookup banks' address pins has 2.6 ps of slack, on
   typical-only macro views with a 10% derate.
-* ``signoff run --release`` was not run: with a pending item it cannot pass.
+* ``signoff run signoff/balloch_dsf.toml --release`` has no verdict on
+  record. Asked with ``--only lock,size,bench,goals`` it answered ``SIGNOFF
+  ERROR: a release runs every check: drop --only``, and a whole run takes
+  about two hours here (signoff-7: 7,094 s), which did not fit in this
+  session after signoff-7. Under the release bars an open item fails, so
+  with ``bench_idle_gbps`` pending it would end in SIGNOFF FAIL; that is
+  the command's stated rule, not a run.
 * The release layout was built in the working checkout's cache folder, not
   in a fresh clone; CI, which builds the flow through the hand-off views
   from a fresh clone, passed at commit dcaa973 (7 passed), beside the sign-off run.

@@ -110,7 +110,10 @@ Open:
   SRAMs is an estimate.
 - 17,789 hold buffers, mostly for shift-mode hold between trees at FF; a
   chain order that keeps neighbours on one tree was not tried.
-- `signoff run --release` was not run: with an item pending it cannot pass.
+- `signoff run --release` has no verdict on record: it refuses `--only`, and
+  a whole run (about two hours) did not fit after signoff-7. Its rule is
+  that an open item fails, so it would not pass while `bench_idle_gbps` is
+  pending (doc/release-1.0.rst).
 
 ## Outline and freeze
 
