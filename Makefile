@@ -341,6 +341,29 @@ $(HANDOFF_DIR)/views.done: $(STAMPS)/handoff.sha
 handoff: $(HANDOFF_DIR)/views.done
 	$(PYTHON) scripts/check_handoff.py --views $(HANDOFF_DIR) --lef $(HANDOFF_LEF) --interface doc/interface.rst --die $(DIE_SIZE)
 
+# hold and repair buffers of the routed design by mode, corner, clock tree and what they drive, with the counts judged
+.PHONY: buffers
+BUFFERS_DIR ?= $(BUILD)/buffers
+BUFFERS_ODB ?= $(RESULTS)/6_final.odb
+BUFFERS_SPEF ?= $(BUILD)/final/balloch_dsf.spef
+HOLD_BUFFER_LIMIT ?= 8500
+SCAN_HOLD_BUFFER_LIMIT ?= 2500
+$(STAMPS)/buffers.sha: $(BUFFERS_ODB) $(BUFFERS_SPEF) constraints/func.sdc constraints/shift.sdc scripts/buffer_breakdown.tcl
+$(BUFFERS_DIR)/rows.done: $(STAMPS)/buffers.sha
+	rm -rf $(@D) && mkdir -p $(@D)
+	for mode in func shift; do for corner in SS FF; do \
+	  if [ $$corner = SS ]; then libs='$(SLOW_LIBS)'; else libs='$(FAST_LIBS)'; fi; \
+	  repair=; [ $$mode$$corner = funcSS ] && repair=$(@D)/repair.tsv; \
+	  MODE=$$mode CORNER=$$corner LIB_FILES="$$libs" DESIGN_ODB=$(BUFFERS_ODB) SPEF_FILE=$(BUFFERS_SPEF) SDC_FILE=constraints/$$mode.sdc \
+	    PLATFORM_DIR=$(PLATFORM_DIR) ROWS_FILE=$(@D)/hold_$$mode$$corner.tsv REPAIR_FILE=$$repair \
+	    $(call run_layout_script,scripts/buffer_breakdown.tcl) > $(@D)/$$mode$$corner.log 2>&1 & \
+	done; done; failed=0; for job in 1 2 3 4; do wait -n || failed=1; done; \
+	grep -h '^buffer breakdown' $(@D)/*.log; test $$failed -eq 0
+	touch $@
+
+buffers: $(BUFFERS_DIR)/rows.done
+	$(PYTHON) scripts/buffer_breakdown.py --dir $(BUFFERS_DIR) --hold-limit $(HOLD_BUFFER_LIMIT) --scan-limit $(SCAN_HOLD_BUFFER_LIMIT)
+
 # doc/trunk_report.rst from a build's trunk report on the routed design and its idle power report, for the run named
 .PHONY: trunk-doc
 TRUNK_TEXT ?= $(BUILD)/trunk/final.txt
