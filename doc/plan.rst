@@ -628,9 +628,133 @@ The divider is reset only while all three resets are asserted together, so
 Scan
 ~~~~
 
-The shift mode defines only ``scan_clk``. Every gate is forced on and every
-tree root selects ``scan_clk``. The eight chains are stitched by the flow
-after placement, and the RTL ties ``scan_out`` low.
+The shift mode defines only ``scan_clk``. ``test_mode`` makes every tree root
+select ``scan_clk`` and forces every clock gate on, and ``scan_en`` holds every
+scan flop on its SI input. The eight chains are stitched by the flow after
+the first global placement, and the RTL ties ``scan_out`` low.
+
+Leaf trees. A chain link joins two flops of one leaf tree wherever it can.
+A leaf tree is the set of registers below one clock gate or one ungated
+branch: the six regional gates of ``core_clk`` and its ungated branch, the
+eight descriptor FIFO entry gates, the staging count and return gates and
+the ungated branch of ``fab_clk``, and the ``csr_clk`` tree, 18 in all. The
+scan flop's Liberty view constrains SI against the clock whatever SE holds,
+so a link is timed in functional mode as well as in shift mode, and a link
+between two trees carries the skew between them at every corner.
+Route-9's chains, ordered by position across the trees, took 10,007 hold
+buffers on such links (``runs/buffers-1.rst``).
+
+.. list-table:: Leaf trees in chain order, scan flops of the RTL-freeze netlist
+   :header-rows: 1
+   :widths: 8 40 14 38
+
+   * - Order
+     - Tree
+     - Scan flops
+     - Chains
+   * - 1
+     - ``core_clk`` segmentation gate
+     - 15,239
+     - 0 to 3, first 1,758 of 4
+   * - 2
+     - ``core_clk`` descriptor holding gate
+     - 3,701
+     - rest of 4, first 2,089 of 5
+   * - 3
+     - ``core_clk`` staging read gate
+     - 2,385
+     - rest of 5, first 1,103 of 6
+   * - 4 to 6
+     - ``core_clk`` counters, lookup and translation gates
+     - 1,123, 945, 838
+     - 6; translation's last 639 on 7
+   * - 7
+     - ``core_clk`` ungated branch
+     - 799
+     - 7
+   * - 8, 9
+     - ``fab_clk`` staging count and return gates
+     - 320, 260
+     - 7
+   * - 10 to 17
+     - ``fab_clk`` descriptor FIFO entry gates 0 to 7
+     - 64 each
+     - 7
+   * - 18
+     - ``fab_clk`` ungated branch
+     - 101
+     - 7
+   * - 19
+     - ``csr_clk`` tree
+     - 740
+     - 7
+
+The order is derived, not listed, so that the flow and the check find it by
+query: the ``core_clk`` trees first, then ``fab_clk``, then ``csr_clk``;
+within a domain the gated trees by falling size (equal sizes by name), then
+the ungated branch. Each tree is ordered by position: its flops are cut into
+horizontal bands 10 um high, and the chain runs through each band in turn,
+alternating direction. The trees are then laid end to end in that order and
+cut into eight chains of equal length.
+
+Lengths. The chains hold 26,963 scan flops, so each holds 3,370 or 3,371
+(mean 3,370.4, the longest 0.02% over it, within the 1% bound). Route-9's
+chains, one domain a chain, were six of 4,172, one of 1,193 and one of 740.
+A load or unload of all chains takes 3,371 ``scan_clk`` cycles, 16.9 us at
+200 MHz, against 4,172 cycles (20.9 us) before. A chain end never falls on a
+synchronizer's first stage: where a cut would leave one last, the flop is
+moved ahead within its tree.
+
+Crossings. A chain crosses from one tree to the next only where a tree ends
+inside a chain, which gives 18 crossings: segmentation to descriptor holding
+(chain 4), descriptor holding to staging read (5), staging read to counters,
+counters to lookup and lookup to translation (6), and on chain 7 translation
+to the ``core_clk`` ungated branch, that branch to the staging count gate,
+count to return gate, return gate to entry 0, entry 0 to 1 and so on to
+entry 7, entry 7 to the ``fab_clk`` ungated branch, and that branch to the
+``csr_clk`` tree. Chain boundaries fall inside the segmentation tree (0 to
+3) and inside the descriptor holding, staging read and translation trees
+(4, 5, 6), where no crossing is needed.
+
+Each crossing has a lockup latch, ``DLLx1`` (transparent while its clock is
+low), clocked from the launching tree: the last flop's QN drives the latch,
+and the latch drives the next tree's first SI. The launching flop changes
+after a rising edge; the latch passes the change only after the falling
+edge and holds it through the next rising edge. The capturing flop, on the
+other tree, sees the new bit half a period after the launch, so the link
+holds as long as the skew between the trees stays under half a period less
+the capturing flop's hold time: 2,500 ps in shift mode, 402 ps for
+``core_clk`` and 625 ps for ``fab_clk`` in functional mode. Setup has the
+same half period. The latch and the launching flop sit on one tree, so
+their link is an ordinary link within that tree.
+
+Ordering the trees by falling insertion instead, so that each crossing
+launches later than it captures, needs that order to hold at both corners.
+The trees are balanced to one target (route-9: centres 310.0 to 330.4 ps
+at SS, each spanning up to 10 ps), so neighbouring trees overlap and the
+order is not kept; the latches are used at every crossing.
+
+In functional mode two crossings join clock domains: ``core_clk`` to
+``fab_clk`` (ungated branch to the staging count gate) and ``fab_clk`` to
+``csr_clk``. Both pairs are asynchronous, bounded only by the 800 ps
+crossing limit, so their links carry no hold check. The order keeps
+``csr_clk`` away from ``core_clk``: ``csr_clk`` falls at a ``core_clk``
+rising edge, so a latch there would give no half period in functional
+mode.
+
+Chain ends. ``scan_in`` and the last QN of each chain pass an AND with
+``scan_en`` into the first SI and into ``scan_out``, so that functional mode
+sees constants there. No chain starts or ends on a latch: the first flop
+takes ``scan_in`` from the port, timed against ``scan_clk`` at the mean
+arrival, and the last flop drives ``scan_out`` on the same terms.
+
+The floorplan and scan check traces every chain and holds these rules: 8
+chains from ``scan_in`` to ``scan_out``, every scan flop on one chain,
+lengths within 1% of the mean, no link between two trees but through one
+lockup latch clocked from the launching tree, the trees in the order above
+along the chains, and no chain ending on a synchronizer's first stage. The
+scan shift simulation shifts through every chain of the routed netlist,
+latches included.
 
 Resets
 ------
