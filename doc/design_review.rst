@@ -6,7 +6,9 @@ through it. Rows R1 to R11 are the findings on the first plan, and rows S1 to
 S6 those of a second review of the revised plan. Row S7 is a weakness found
 while the staging size was derived. Rows T1 to T11 are the findings of a
 third review, of the plan revised to release a slot when its last row is
-requested (rows S3 and S7). Each row gives the failing
+requested (rows S3 and S7). Rows U1 to U10 are the findings of a fourth
+review, of the scan section revised to stitch the chains tree by tree with
+lockup latches, given only the requirements and the plan. Each row gives the failing
 case that was shown, the fix taken into the plan or the interface
 specification, and the test or run that covers it. A row stays open until
 that test or run exists and passes.
@@ -325,5 +327,91 @@ that test or run exists and passes.
      - Refilling a released slot takes about 70 cycles, not 40.
      - low
      - Corrected in the plan.
+     - plan text
+     - closed
+   * - U1
+     - The chain table was read as counting an older netlist without the
+       result queue, which would give chains of up to 4,283 flops and a
+       21.4 us shift. Route-9's ``core_clk`` chains were 4,171 or 4,172 flops,
+       not all 4,172.
+     - medium
+     - The table names release 1.0's netlist (``COUNTERS_PER_PORT`` = 2,
+       result queue included); the flow cuts whatever it finds into eight
+       equal parts and the check holds the 1% bound.
+     - floorplan and scan check on the placed design
+     - open: route-10
+   * - U2
+     - The plan said 18 leaf trees; there are 19 (7 + 8 + 2 + 1 + 1), and 18
+       is the crossing count.
+     - low
+     - Corrected.
+     - floorplan and scan check (reports both counts)
+     - open: route-10
+   * - U3
+     - Half-period argument at the largest insertion difference, at SS and
+       FF in both modes: holds, but the setup sentence left out the latch
+       delay, wire, SI setup and uncertainty.
+     - low
+     - Setup figure restated (about 330 ps for ``core_clk``).
+     - sign-off slack, both modes at SS, TT and FF
+     - open: route-10
+   * - U4
+     - A ``csr_clk`` divider in a chain would sit on no leaf tree, about
+       200 ps from its neighbours.
+     - medium
+     - The plan states that the divider is a plain flop outside the chains.
+     - floorplan and scan check (every scan flop on a chain, each chain
+       tree by tree)
+     - open: route-10
+   * - U5
+     - The plan gave no insertion or skew for ``scan_clk`` in shift mode; the
+       ``csr_clk`` mux sits after the divider and would see ``scan_clk``
+       about 100 ps early.
+     - medium
+     - Stated: each root mux has its own ``scan_clk`` branch, padded until
+       ``core_clk`` and ``fab_clk`` leaves meet and ``csr_clk`` keeps its
+       functional offset; the 80 ps skew limit is one of the functional
+       clocks.
+     - sign-off slack and clocks in shift mode at SS and FF
+     - open: route-10
+   * - U6
+     - Chain through the eight descriptor FIFO entry trees: each latch is
+       clocked from its launching entry's gate; with that gate off the
+       latch is open but its input is still.
+     - low
+     - No change; the stopped-gate case is stated.
+     - sign-off slack, functional mode at SS and FF
+     - open: route-10
+   * - U7
+     - Chain ends: the plan gave no scan port delays, widths or port skew
+       for ``scan_clk``.
+     - medium
+     - Stated: 8 ``scan_in`` and 8 ``scan_out`` west pins, 0 to 2,000 ps from
+       the mean ``scan_clk`` arrival, port registers within 5% of the period;
+       no latch before ``scan_out``.
+     - sign-off slack (shift-mode ports) and clocks (port skew)
+     - open: route-10
+   * - U8
+     - The 800 ps crossing bound was not defined in the plan, and the two
+       links between domains are crossings unless ``scan_en`` is held low.
+     - low
+     - Stated, with the hold of ``scan_en`` and ``test_mode`` at 0 in the
+       crossing and equivalence checks.
+     - sign-off crossings, equiv and rtl; equivalence in CI
+     - open: route-10
+   * - U9
+     - A synchronizer's first stage at the end of a tree would drive a
+       lockup latch, a load that the crossing check counts.
+     - low
+     - The stitching moves a first stage away from a tree's end as from a
+       chain's end, and the check fails a latch after a first stage.
+     - floorplan and scan check
+     - open: route-11
+   * - U10
+     - ``csr_clk`` against ``core_clk``: a ``csr_clk`` latch opens at a
+       ``core_clk`` rising edge and gives no half period.
+     - low
+     - The plan states that only the direction from ``csr_clk`` into
+       ``core_clk`` is avoided.
      - plan text
      - closed

@@ -637,14 +637,14 @@ Leaf trees. A chain link joins two flops of one leaf tree wherever it can.
 A leaf tree is the set of registers below one clock gate or one ungated
 branch: the six regional gates of ``core_clk`` and its ungated branch, the
 eight descriptor FIFO entry gates, the staging count and return gates and
-the ungated branch of ``fab_clk``, and the ``csr_clk`` tree, 18 in all. The
+the ungated branch of ``fab_clk``, and the ``csr_clk`` tree, 19 in all. The
 scan flop's Liberty view constrains SI against the clock whatever SE holds,
 so a link is timed in functional mode as well as in shift mode, and a link
 between two trees carries the skew between them at every corner.
 Route-9's chains, ordered by position across the trees, took 10,007 hold
 buffers on such links (``runs/buffers-1.rst``).
 
-.. list-table:: Leaf trees in chain order, scan flops of the RTL-freeze netlist
+.. list-table:: Leaf trees in chain order, scan flops of release 1.0's netlist (``COUNTERS_PER_PORT`` = 2, result queue included)
    :header-rows: 1
    :widths: 8 40 14 38
 
@@ -699,14 +699,21 @@ cut into eight chains of equal length.
 
 Lengths. The chains hold 26,963 scan flops, so each holds 3,370 or 3,371
 (mean 3,370.4, the longest 0.02% over it, within the 1% bound). Route-9's
-chains, one domain a chain, were six of 4,172, one of 1,193 and one of 740.
+chains, one domain a chain, were six of 4,171 or 4,172, one of 1,193 and one
+of 740. The counts follow the netlist: the flow cuts whatever it finds into
+eight equal parts, and the check holds the 1% bound.
 A load or unload of all chains takes 3,371 ``scan_clk`` cycles, 16.9 us at
-200 MHz, against 4,172 cycles (20.9 us) before. A chain end never falls on a
-synchronizer's first stage: where a cut would leave one last, the flop is
-moved ahead within its tree.
+200 MHz, against 4,172 cycles (20.9 us) before. A synchronizer's first stage must feed its second stage and no other
+flop or latch that a crossing check would count, so it never ends a chain
+and never launches into a lockup latch: where a cut or a tree's end would
+leave one last, the flop changes place with the latest other flop of its
+tree. Inside a chain a first stage may drive the next SI, which functional
+mode does not select. The ``csr_clk`` divider is a plain flop, outside the
+chains, since shift mode bypasses it at the ``csr_clk`` root mux.
 
 Crossings. A chain crosses from one tree to the next only where a tree ends
-inside a chain, which gives 18 crossings: segmentation to descriptor holding
+inside a chain, which for this netlist gives 18 crossings (a cut that fell
+exactly on a tree's end would save one): segmentation to descriptor holding
 (chain 4), descriptor holding to staging read (5), staging read to counters,
 counters to lookup and lookup to translation (6), and on chain 7 translation
 to the ``core_clk`` ungated branch, that branch to the staging count gate,
@@ -723,10 +730,16 @@ after a rising edge; the latch passes the change only after the falling
 edge and holds it through the next rising edge. The capturing flop, on the
 other tree, sees the new bit half a period after the launch, so the link
 holds as long as the skew between the trees stays under half a period less
-the capturing flop's hold time: 2,500 ps in shift mode, 402 ps for
-``core_clk`` and 625 ps for ``fab_clk`` in functional mode. Setup has the
-same half period. The latch and the launching flop sit on one tree, so
-their link is an ordinary link within that tree.
+the capturing flop's hold time and the 8 ps uncertainty: 2,500 ps in shift
+mode, 402 ps for ``core_clk`` and 625 ps for ``fab_clk`` in functional mode,
+against at most about 30 ps between ``core_clk`` trees and 58.6 ps between
+``fab_clk`` trees (route-9). Setup has the same half period, less the
+latch's delay, the wire, the SI setup time and the setup uncertainty, which
+leaves about 330 ps for ``core_clk``. The latch and the launching flop sit
+on one tree, and the latch closes on the edge at which the flop changes, so
+their link is an ordinary link within that tree. When a gated tree is
+stopped, its clock rests low and its latch stays open, but the flop before
+it is stopped by the same gate, so the latch output does not move.
 
 Ordering the trees by falling insertion instead, so that each crossing
 launches later than it captures, needs that order to hold at both corners.
@@ -736,23 +749,45 @@ order is not kept; the latches are used at every crossing.
 
 In functional mode two crossings join clock domains: ``core_clk`` to
 ``fab_clk`` (ungated branch to the staging count gate) and ``fab_clk`` to
-``csr_clk``. Both pairs are asynchronous, bounded only by the 800 ps
-crossing limit, so their links carry no hold check. The order keeps
-``csr_clk`` away from ``core_clk``: ``csr_clk`` falls at a ``core_clk``
-rising edge, so a latch there would give no half period in functional
-mode.
+``csr_clk``. Both pairs are asynchronous. The constraints bound every path
+between ``fab_clk`` and the other two clocks to 800 ps without clock
+latency and drop its hold check, as for the synchronized crossings, so
+these two links are bounded and carry no hold check. They are scan paths
+only: functional mode holds ``scan_en`` low, so no flop selects them, and the
+crossing and equivalence checks hold ``scan_en`` and ``test_mode`` at 0. The
+order keeps ``csr_clk`` after ``core_clk`` and never the other way: a latch
+on ``csr_clk`` opens on a ``csr_clk`` falling edge, which coincides with a
+``core_clk`` rising edge, so from ``csr_clk`` into ``core_clk`` it would give
+no half period in functional mode.
 
-Chain ends. ``scan_in`` and the last QN of each chain pass an AND with
-``scan_en`` into the first SI and into ``scan_out``, so that functional mode
-sees constants there. No chain starts or ends on a latch: the first flop
-takes ``scan_in`` from the port, timed against ``scan_clk`` at the mean
-arrival, and the last flop drives ``scan_out`` on the same terms.
+Shift-mode clocks. ``scan_clk`` enters at the west pin and reaches each of
+the three root muxes by its own repeated branch. The flow pads each branch
+with delay buffers until the ``core_clk`` and ``fab_clk`` leaves meet and the
+``csr_clk`` leaves keep their functional offset to ``core_clk`` (about 70 ps
+later at SS in route-9), because the ``csr_clk`` mux sits after the divider and
+would otherwise come about 100 ps early. The 80 ps skew limit is one of the
+functional clocks; in shift mode the links between trees are covered by the
+latches, and the links within a tree keep their functional skew.
+
+Chain ends. ``scan_in[7:0]`` and ``scan_out[7:0]`` are west pins. Each
+``scan_in`` and the last QN of each chain pass an AND with ``scan_en`` into
+the first SI and into ``scan_out``, so that functional mode sees constants
+there. In shift mode every scan port has an input or output delay of 0 to
+2,000 ps from the mean ``scan_clk`` arrival at the registers, which leaves
+more than 2,500 ps of setup in each direction and times hold against the
+same edge. No lockup latch is needed before ``scan_out``: the port is
+sampled a whole 5,000 ps period after the launch. The chains start and end
+in different trees, up to about 70 ps apart at SS (``csr_clk`` on chain 7),
+well within the sign-off bound for port registers of 5% of the
+``scan_clk`` period (250 ps).
 
 The floorplan and scan check traces every chain and holds these rules: 8
 chains from ``scan_in`` to ``scan_out``, every scan flop on one chain,
 lengths within 1% of the mean, no link between two trees but through one
-lockup latch clocked from the launching tree, the trees in the order above
-along the chains, and no chain ending on a synchronizer's first stage. The
+lockup latch clocked from the launching tree, no latch inside a tree or off
+the chains, the trees in the order above along the chains, and no chain end
+or latch after a synchronizer's first stage. It reports the tree and latch
+counts. The
 scan shift simulation shifts through every chain of the routed netlist,
 latches included.
 
@@ -962,8 +997,11 @@ Macro placement
 
 Every kit macro has its pins on its west face. Macros of one kind stand in
 facing pairs, the west one mirrored so its pins face east, with a 10 um pin
-channel between them for their access logic. Neighbouring pairs stand back
-to back. Macros keep a 2 um halo towards standard cells and the core edge.
+channel between them for their access logic. The staging regfiles' channels
+are 14 um: each pair faces 424 pins into its channel, and the regfiles block
+M2 and M4, so every net that leaves the channel east or west climbs to M6
+beside the pin faces, where global routing left 19 gcell edges one track
+short with 10 um (route-9). Neighbouring pairs stand back to back. Macros keep a 2 um halo towards standard cells and the core edge.
 The east-side groups are placed from the east edge and keep their distance
 to it when the width changes. Coordinates are for the estimated outline,
 from the core's south-west corner.
@@ -983,7 +1021,7 @@ from the core's south-west corner.
    * - south-east, x 99.7 to 186.6, y 2 to 44
      - fragment state as two facing pairs, segmentation logic between them
        and the lookup banks
-   * - centre south, x 40 to 94, y 40 to 76
+   * - centre south, x 40 to 102, y 40 to 76
      - staging regfiles as two facing pairs, rotator and merge beneath them
    * - south edge, x 90 to 130
      - ``core_clk`` pin, root cluster, pull capture, output register, idle
