@@ -34,14 +34,14 @@ all: place equiv early check picture
 # A stamp holds the hash of its inputs and changes only when their content does, so each stage is redone on content, not on dates.
 $(STAMPS)/%.sha: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(filter-out FORCE,$^) > $@.$$$$.new; \
+	  if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 
 # the flow's settings that stand on the command line, rewritten only when they change
 $(STAMPS)/settings.txt: FORCE
 	@mkdir -p $(@D)
-	@echo "DONT_USE_CELLS=$(DONT_USE_CELLS)" > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@echo "DONT_USE_CELLS=$(DONT_USE_CELLS)" > $@.$$$$.new; \
+	  if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 
 # synthesis
 $(STAMPS)/synth.sha: $(SOURCES) constraints/func.sdc $(SYNTH_SCRIPTS)
@@ -210,6 +210,11 @@ check-cases: $(BUILD)/place/balloch_dsf.def $(BUILD)/cts/balloch_dsf.def
 	  $(call run_layout_script,scripts/check_floorplan.tcl) > $(BUILD)/cases/bad_layout.txt 2>&1; \
 	  status=$$?; misses=$$(grep -c '^MISS' $(BUILD)/cases/bad_layout.txt); \
 	  echo "floorplan check on a bad layout: exit $$status, $$misses misses"; test $$status -eq 1 -a $$misses -gt 0
+	PLACED_ODB=$(RESULTS)/3_6_place_repair_timing.odb BAD_DEF=$(BUILD)/cases/bypassed_latch.def \
+	  $(call run_layout_script,$(CASES)/check_floorplan/bypass_latch.tcl) > $(BUILD)/cases/bypassed_latch.log 2>&1
+	$(call run_floorplan_check,$(BUILD)/floorplan/balloch_dsf.def,$(BUILD)/cases/bypassed_latch.def,flow/config.mk,$(BUILD)/cases/bypassed_latch.txt) \
+	  > /dev/null; status=$$?; grep -m1 'without a lockup latch' $(BUILD)/cases/bypassed_latch.txt; \
+	  test $$status -ne 0 && grep -q 'without a lockup latch' $(BUILD)/cases/bypassed_latch.txt
 	LIB_FILES='$(SLOW_LIBS)' PLACED_ODB=$(RESULTS)/3_6_place_repair_timing.odb SDC_FILE=$(CASES)/place_checks/bad.sdc \
 	  $(call run_layout_script,$(CASES)/place_checks/load.tcl) > $(BUILD)/cases/logs/2_1_floorplan.log 2>&1
 	LIB_FILES='$(SLOW_LIBS)' PLACED_ODB=$(RESULTS)/3_6_place_repair_timing.odb SDC_FILE=$(CASES)/place_checks/bad.sdc \
@@ -239,7 +244,7 @@ $(SIM_CELLS):
 SCAN_NETLIST ?= $(BUILD)/equiv/placed.v
 SCAN_REPORT ?= $(BUILD)/place/flow.log
 SCAN_DIR ?= $(BUILD)/scan_shift
-scan_lengths = $$(sed -n 's/^scan: chain \([0-9]*\) on [a-z_]*, \([0-9]*\) flops.*/+length\1=\2/p' $(1))
+scan_lengths = $$(sed -n 's/^scan: chain \([0-9]*\), \([0-9]*\) flops.*/+length\1=\2/p' $(1))
 scan-shift: $(SIM_CELLS) $(if $(filter $(BUILD)/equiv/placed.v,$(SCAN_NETLIST)),$(BUILD)/equiv/passed,$(SCAN_NETLIST))
 	mkdir -p $(SCAN_DIR)
 	$(call simulate,$(SCAN_DIR)/shift.log,scan_shift_tb,$(SIM_CELLS),$(MACRO_MODELS) $(SCAN_NETLIST) \
@@ -424,13 +429,19 @@ bench:
 	  status=$$?; tail -1 build/ci/bench.log; test $$status -eq 0
 
 # continuous integration: each step runs whatever the one before left, and a step that can't run fails
-CI_STEPS := bench place equiv early check check-cases
+# The bench needs no layout, so it runs beside synthesis and placement; the checks of the placed design then run side by side.
+CI_FIRST := bench place
+CI_AFTER_PLACE := equiv early check check-cases
 ci:
-	@mkdir -p build/ci; passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	  echo "== $$step"; start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); result=PASS; else failed=$$((failed + 1)); result=FAIL; fi; \
-	  echo "$$result $$step ($$(( $$(date +%s) - start )) s)"; \
+	@mkdir -p build/ci; rm -f build/ci/*.result; \
+	run_step() { start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$1 > build/ci/step-$$1.log 2>&1; then result=PASS; else result=FAIL; tail -15 build/ci/step-$$1.log; fi; \
+	  echo "$$result $$1 ($$(( $$(date +%s) - start )) s)" | tee build/ci/$$1.result; }; \
+	for step in $(CI_FIRST); do run_step $$step & done; wait; \
+	for step in $(CI_AFTER_PLACE); do run_step $$step & done; wait; \
+	passed=0; failed=0; \
+	for step in $(CI_FIRST) $(CI_AFTER_PLACE); do \
+	  if grep -q '^PASS' build/ci/$$step.result 2> /dev/null; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; \
 	echo "$$passed $$failed" > build/ci/summary; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0

@@ -13,33 +13,80 @@ foreach clock $domains {
     dict set domain_of [get_full_name $cell] $clock
   }
 }
-set members {}
-foreach clock $domains { dict set members $clock {} }
+
+# leaf trees: the first cell above each flop's clock pin that is not a buffer or inverter, a clock gate or a root mux
+proc tree_root {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return [$net getName] }
+    set cell [$driver getInst]
+    if {![regexp {^(BUF|INV|CKINV|HB)} [[$cell getMaster] getName]]} { return [$cell getName] }
+    set net [[$cell findITerm A] getNet]
+  }
+  utl::error FLW 903 "no clock root above [$inst getName]"
+}
+
+proc is_gate {root} {
+  set inst [[ord::get_db_block] findInst $root]
+  expr {$inst ne "NULL" && [string match ICG* [[$inst getMaster] getName]]}
+}
+
+set trees {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
   set name [plain_name $inst]
   if {![dict exists $domain_of $name]} {
     utl::error FLW 901 "scan flop $name is clocked by none of $domains"
   }
-  dict lappend members [dict get $domain_of $name] $inst
+  dict lappend trees [list [dict get $domain_of $name] [tree_root $inst]] $inst
 }
 
-# chains per domain, in proportion to its flops
-# Each chain stays within one clock-tree root, so that no lockup latch is needed.
-set total 0
-dict for {clock insts} $members { incr total [llength $insts] }
-set shares {}
-set given 0
-dict for {clock insts} $members {
-  set count [llength $insts]
-  set share [expr {$count == 0 ? 0 : max(1, int(round(double($chain_count) * $count / $total)))}]
-  dict set shares $clock $share
-  incr given $share
+# tree order: core_clk, fab_clk, csr_clk; in each domain the gated trees by falling size, then the ungated branch
+set order {}
+foreach clock $domains {
+  set gated {}
+  set ungated {}
+  dict for {key insts} $trees {
+    lassign $key domain root
+    if {$domain ne $clock} continue
+    if {[is_gate $root]} {
+      lappend gated [list $key [llength $insts] $root]
+    } else {
+      lappend ungated [list $key [llength $insts] $root]
+    }
+  }
+  set gated [lsort -integer -decreasing -index 1 [lsort -dictionary -index 2 $gated]]
+  foreach entry [concat $gated [lsort -dictionary -index 2 $ungated]] { lappend order [lindex $entry 0] }
 }
-while {$given != $chain_count} {
-  set largest [lindex [lsort -stride 2 -index 1 -integer -decreasing $shares] 0]
-  dict incr shares $largest [expr {$given > $chain_count ? -1 : 1}]
-  incr given [expr {$given > $chain_count ? -1 : 1}]
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# each tree in horizontal bands from the south, alternating direction, and the trees end to end
+set sequence {}
+set tree_index {}
+set index 0
+foreach key $order {
+  set bands {}
+  foreach inst [dict get $trees $key] {
+    lassign [centre $inst] x y
+    dict lappend bands [expr {int($y / ($band_height * $dbu))}] [list $inst $x]
+  }
+  set forward 1
+  foreach band [lsort -integer [dict keys $bands]] {
+    set row [lsort -integer -index 1 [dict get $bands $band]]
+    if {!$forward} { set row [lreverse $row] }
+    foreach entry $row {
+      lappend sequence [lindex $entry 0]
+      dict set tree_index [lindex $entry 0] $index
+    }
+    set forward [expr {!$forward}]
+  }
+  puts "scan: tree $index [lindex $key 0] [lindex $key 1], [llength [dict get $trees $key]] flops"
+  incr index
 }
 
 # a synchronizer's first stage samples another clock, so it must not be the last flop of a chain
@@ -55,41 +102,25 @@ proc first_stage {inst domain_of} {
   expr {[dict exists $domain_of $other] && [dict get $domain_of $other] ne $own}
 }
 
-proc centre {inst} {
-  set box [$inst getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
-# vertical strips, one a chain, each walked in horizontal bands from the south, alternating direction
+# eight chains of equal length; a first stage at a chain's end changes place with the latest other flop of its tree
+set total [llength $sequence]
 set chains {}
-dict for {clock insts} $members {
-  set share [dict get $shares $clock]
-  if {$share == 0} continue
-  set by_x [lsort -integer -index 1 [lmap inst $insts { list $inst {*}[centre $inst] }]]
-  set size [expr {int(ceil(double([llength $by_x]) / $share))}]
-  for {set strip 0} {$strip < $share} {incr strip} {
-    set part [lrange $by_x [expr {$strip * $size}] [expr {($strip + 1) * $size - 1}]]
-    set bands {}
-    foreach entry $part {
-      dict lappend bands [expr {int([lindex $entry 2] / ($band_height * $dbu))}] $entry
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set flops [lrange $sequence [expr {$chain * $total / $chain_count}] [expr {($chain + 1) * $total / $chain_count - 1}]]
+  set last [expr {[llength $flops] - 1}]
+  set tail [lindex $flops $last]
+  if {[first_stage $tail $domain_of]} {
+    set tree [dict get $tree_index $tail]
+    for {set index [expr {$last - 1}]} {$index >= 0} {incr index -1} {
+      set candidate [lindex $flops $index]
+      if {[dict get $tree_index $candidate] != $tree} { set index -1; break }
+      if {![first_stage $candidate $domain_of]} break
     }
-    set order {}
-    set forward 1
-    foreach band [lsort -integer [dict keys $bands]] {
-      set row [lsort -integer -index 1 [dict get $bands $band]]
-      if {!$forward} { set row [lreverse $row] }
-      foreach entry $row { lappend order [lindex $entry 0] }
-      set forward [expr {!$forward}]
-    }
-    set last [expr {[llength $order] - 1}]
-    for {set index $last} {$index >= 0 && [first_stage [lindex $order $index] $domain_of]} {incr index -1} {}
-    if {$index < 0} { utl::error FLW 902 "a chain of $clock holds only synchronizer first stages" }
-    if {$index != $last} {
-      set tail [lindex $order $index]
-      set order [linsert [lreplace $order $index $index] end $tail]
-    }
-    lappend chains [list $clock $order]
+    if {$index < 0} { utl::error FLW 902 "chain $chain ends on the first stage [$tail getName] with no flop of its tree to take its place" }
+    set flops [lreplace $flops $index $index $tail]
+    set flops [lreplace $flops $last $last $candidate]
   }
+  lappend chains $flops
 }
 
 # scan_in to SI, QN to the next SI, the last QN to scan_out
@@ -113,11 +144,30 @@ proc gate {block name input} {
   return $output
 }
 
+# Where a chain passes from one tree to the next, a latch open while the launching tree's clock is low holds the bit
+# through the next rising edge, so the capturing tree sees it half a period after the launch, whatever the skew.
+proc lockup {block name flop data} {
+  set latch [odb::dbInst_create $block [[ord::get_db] findMaster DLLx1_ASAP7_75t_L] $name]
+  [$latch findITerm D] connect $data
+  [$latch findITerm CLK] connect [[$flop findITerm CLK] getNet]
+  set output [odb::dbNet_create $block "${name}_q"]
+  [$latch findITerm Q] connect $output
+  $latch setLocation [[$flop getBBox] xMin] [[$flop getBBox] yMin]
+  $latch setPlacementStatus PLACED
+  return $output
+}
+
+set latches 0
 set index 0
-foreach chain $chains {
-  lassign $chain clock order
+foreach flops $chains {
   set net [gate $block "scan_in_gate_$index" [port_net $block "scan_in\[$index\]"]]
-  foreach inst $order {
+  set previous ""
+  set crossings 0
+  foreach inst $flops {
+    if {$previous ne "" && [dict get $tree_index $inst] != [dict get $tree_index $previous]} {
+      set net [lockup $block "scan_lockup_${index}_$crossings" $previous $net]
+      incr crossings
+    }
     [$inst findITerm SI] connect $net
     set output [$inst findITerm QN]
     set net [$output getNet]
@@ -125,6 +175,7 @@ foreach chain $chains {
       set net [odb::dbNet_create $block "[$inst getName]_scan"]
       $output connect $net
     }
+    set previous $inst
   }
   set scan_out [$block findBTerm "scan_out\[$index\]"]
   set old_net [$scan_out getNet]
@@ -135,6 +186,9 @@ foreach chain $chains {
     odb::dbNet_destroy $old_net
   }
   $scan_out connect [gate $block "scan_out_gate_$index" $net]
-  puts "scan: chain $index on $clock, [llength $order] flops, [[lindex $order 0] getName] to [[lindex $order end] getName]"
+  set trees_on [lsort -integer -unique [lmap inst $flops { dict get $tree_index $inst }]]
+  puts "scan: chain $index, [llength $flops] flops, $crossings lockup latches, trees [join $trees_on {, }], [[lindex $flops 0] getName] to [[lindex $flops end] getName]"
+  incr latches $crossings
   incr index
 }
+puts "scan: $total flops in $chain_count chains, $latches lockup latches"

@@ -143,15 +143,15 @@ foreach inst [concat {*}[dict values $macros]] {
     }
   }
 }
-# each pair faces: a mirrored macro with a plain one 10 um east of it
-dict for {master count} {fakeram_256x128 4 fakeram_256x64 4 fakeregfile_128x64 4} {
+# each pair faces: a mirrored macro with a plain one east of it, 10 um away, and 14 um for the staging regfiles
+dict for {master channel} {fakeram_256x128 10.0 fakeram_256x64 10.0 fakeregfile_128x64 14.0} {
   if {![dict exists $macros $master]} continue
   set by_x [lsort -integer -index 0 [lmap inst [dict get $macros $master] { list [[$inst getBBox] xMin] $inst }]]
   foreach {west east} [lmap entry $by_x { lindex $entry 1 }] {
     if {$east eq ""} break
     set gap [um [expr {[[$east getBBox] xMin] - [[$west getBBox] xMax]}]]
-    if {[$west getOrient] ne "MY" || [$east getOrient] ne "R0" || $gap < 9.99} {
-      miss [format "%s (%s) and %s (%s) are no facing pair with a 10 um channel (%.2f um)" [$west getName] [$west getOrient] [$east getName] [$east getOrient] $gap]
+    if {[$west getOrient] ne "MY" || [$east getOrient] ne "R0" || $gap < $channel - 0.01} {
+      miss [format "%s (%s) and %s (%s) are no facing pair with a %.0f um channel (%.2f um)" [$west getName] [$west getOrient] [$east getName] [$east getOrient] $channel $gap]
     }
   }
 }
@@ -175,7 +175,7 @@ if {[dict exists $edges core_clk] && abs([lindex [dict get $edges core_clk] 1] -
   miss "core_clk is not below the die centre"
 }
 
-# scan chains: scan_in to scan_out through SI and QN, within one clock root, not ending on a first stage
+# scan chains: scan_in to scan_out through SI and QN, tree by tree, lockup latches only where a chain changes tree
 # true where a net comes from the scan_en port through buffers and inverters
 proc from_scan_enable {net} {
   for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
@@ -189,7 +189,7 @@ proc from_scan_enable {net} {
   return 0
 }
 
-# the SI pins and ports that a net reaches through buffer trees and the scan_en gates at the chain ends
+# the SI pins, latches and ports that a net reaches through buffer trees and the scan_en gates at the chain ends
 proc scan_reach {net} {
   set found {}
   set frontier [list $net]
@@ -203,7 +203,8 @@ proc scan_reach {net} {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
-      if {[[$iterm getMTerm] getName] eq "SI"} {
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "SI" || ([string match DLL* $master] && $pin eq "D")} {
         lappend found $inst
       } elseif {[regexp {^(CKINV|BUF|INV|HB)} $master] || ([regexp {^AND2} $master] && ![from_scan_enable $net])} {
         foreach output [$inst getITerms] {
@@ -215,51 +216,142 @@ proc scan_reach {net} {
   return $found
 }
 
-proc clock_root {inst} {
+# a register's leaf tree: the first cell above its clock pin that is not a buffer or inverter
+proc tree_root {inst} {
   set net [[$inst findITerm CLK] getNet]
   for {set depth 0} {$depth < 64} {incr depth} {
     if {$net eq "NULL"} { return none }
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} { return [$net getName] }
     set cell [$driver getInst]
-    set input [expr {[string match ICG* [[$cell getMaster] getName]] ? "CLK" : "A"}]
-    if {![regexp {^(BUF|INV|HB|ICG)} [[$cell getMaster] getName]] || [$cell findITerm $input] eq "NULL"} { return [$cell getName] }
-    set net [[$cell findITerm $input] getNet]
+    if {![regexp {^(BUF|INV|CKINV|HB)} [[$cell getMaster] getName]]} { return [$cell getName] }
+    set net [[$cell findITerm A] getNet]
   }
   return none
 }
 
-set scan_flops {}
-foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} { dict set scan_flops [$inst getName] 0 }
+# a tree's domain: the clock port above its root, or csr behind the divider's flop
+proc root_domain {net depth} {
+  if {$net eq "NULL" || $depth > 64} { return {} }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getName] in {core_clk fab_clk}} { return [$bterm getName] }
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} { return {} }
+  set cell [$driver getInst]
+  if {[regexp {^(DFF|SDF)} [[$cell getMaster] getName]]} { return csr_clk }
+  foreach iterm [$cell getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      set found [root_domain [$iterm getNet] [expr {$depth + 1}]]
+      if {$found ne ""} { return $found }
+    }
+  }
+  return {}
 }
+
+set scan_flops {}
+set tree_size {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    dict set scan_flops [$inst getName] 0
+    dict incr tree_size [tree_root $inst]
+  }
+}
+
+# planned tree order: core_clk, fab_clk, csr_clk; in each domain the gated trees by falling size, then the ungated branch
+set tree_rank {}
+set rank 0
+foreach clock {core_clk fab_clk csr_clk} {
+  set gated {}
+  set ungated {}
+  dict for {root size} $tree_size {
+    set cell [$block findInst $root]
+    if {$cell eq "NULL"} continue
+    set is_gate [string match ICG* [[$cell getMaster] getName]]
+    if {$is_gate} {
+      set domain [root_domain [[$cell findITerm CLK] getNet] 0]
+      if {$domain eq $clock} { lappend gated [list $root $size] }
+    } else {
+      set domain ""
+      foreach iterm [$cell getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && $domain eq ""} { set domain [root_domain [$iterm getNet] 0] }
+      }
+      if {$domain eq $clock} { lappend ungated [list $root $size] }
+    }
+  }
+  foreach entry [concat [lsort -integer -decreasing -index 1 [lsort -dictionary -index 0 $gated]] [lsort -dictionary -index 0 $ungated]] {
+    dict set tree_rank [lindex $entry 0] $rank
+    incr rank
+  }
+}
+if {$rank != [dict size $tree_size]} { miss "[dict size $tree_size] leaf trees hold scan flops, $rank of them in a clock domain" }
+
 set chains 0
+set lengths {}
+set latches 0
+set previous_rank -1
 for {set index 0} {[$block findBTerm "scan_in\[$index\]"] ne "NULL"} {incr index} {
   set reach [scan_reach [[$block findBTerm "scan_in\[$index\]"] getNet]]
   set length 0
-  set roots {}
   set last ""
+  set latch ""
+  set broken ""
   while {[llength $reach] == 1 && [lindex $reach 0] ni [list "scan_out\[$index\]"] && ![string match scan_* [lindex $reach 0]]} {
     set next [lindex $reach 0]
+    if {[string match DLL* [[$next getMaster] getName]]} {
+      if {$latch ne "" || $last eq ""} { set broken "latch [$next getName] not after a flop"; break }
+      if {[string match *first_stage* [$last getName]]} { miss "chain $index: the synchronizer stage [$last getName] drives the latch [$next getName]" }
+      set latch $next
+      incr latches
+      set reach [scan_reach [[$next findITerm Q] getNet]]
+      continue
+    }
     if {[dict get $scan_flops [$next getName]]} break
     dict set scan_flops [$next getName] 1
-    dict set roots [clock_root $next] 1
+    set root [tree_root $next]
+    set rank [expr {[dict exists $tree_rank $root] ? [dict get $tree_rank $root] : -1}]
+    if {$last ne ""} {
+      set from [tree_root $last]
+      if {$root ne $from && $latch eq ""} {
+        miss "chain $index links tree $from to tree $root without a lockup latch, at [$next getName]"
+      } elseif {$root eq $from && $latch ne ""} {
+        miss "chain $index has the latch [$latch getName] inside tree $root"
+      } elseif {$latch ne "" && [tree_root $latch] ne $from} {
+        miss "chain $index: the latch [$latch getName] is clocked from [tree_root $latch], not from the launching tree $from"
+      }
+    }
+    if {$rank < $previous_rank} {
+      miss "chain $index returns to tree $root (order [expr {$rank + 1}]) after order [expr {$previous_rank + 1}], at [$next getName]"
+    }
+    set previous_rank [expr {max($previous_rank, $rank)}]
+    set latch ""
     incr length
     set last $next
     set reach [scan_reach [[$next findITerm QN] getNet]]
   }
-  if {$length == 0 || $reach ne [list "scan_out\[$index\]"]} {
-    miss "chain $index does not run from scan_in\[$index\] to scan_out\[$index\] ($length flops, then $reach)"
+  if {$broken ne "" || $length == 0 || $reach ne [list "scan_out\[$index\]"] || $latch ne ""} {
+    miss "chain $index does not run from scan_in\[$index\] to scan_out\[$index\] ($length flops, then $reach $broken)"
     continue
   }
-  if {[dict size $roots] != 1} { miss "chain $index spans the clock roots [dict keys $roots] without a lockup latch" }
   if {[string match *first_stage* [$last getName]]} { miss "chain $index ends on the synchronizer stage [$last getName]" }
-  puts "chain $index: $length flops, clock root [dict keys $roots]"
+  puts "chain $index: $length flops"
+  lappend lengths $length
   incr chains
 }
 if {$chains != 8} { miss "$chains complete scan chains, not 8" }
 set loose [llength [lmap {name on} $scan_flops { expr {$on ? [continue] : $name} }]]
 if {$loose > 0} { miss "$loose scan flops on no chain" }
+if {[llength $lengths]} {
+  set mean [expr {double([tcl::mathop::+ {*}$lengths]) / [llength $lengths]}]
+  set longest [tcl::mathfunc::max {*}$lengths]
+  if {$longest > 1.01 * $mean} { miss "longest chain $longest flops, more than 1% over the mean [format %.1f $mean]" }
+  puts "chains: longest $longest flops, mean [format %.1f $mean], $latches lockup latches, [dict size $tree_size] trees"
+}
+set stray 0
+foreach inst [$block getInsts] {
+  if {[string match DLL* [[$inst getMaster] getName]]} { incr stray }
+}
+if {$stray != $latches} { miss "[expr {$stray - $latches}] latches on no chain" }
 
 # signal pins and wires stay at M7 and below
 foreach bterm [$block getBTerms] {

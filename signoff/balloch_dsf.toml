@@ -61,6 +61,11 @@ what = "unread_input"
 names = ["csr_awaddr[0]", "csr_awaddr[1]", "csr_araddr[0]", "csr_araddr[1]", "csr_wstrb"]
 reason = "the registers are 32 bits wide and word addressed, and a write always writes the whole register"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches, open while the launching tree's clock is low, where a scan chain passes from one leaf clock tree to the next; functional mode holds scan_en low, so they drive only unselected SI pins"
+
 # crossings
 [[crossing]]
 scheme = "reset"
@@ -84,3 +89,12 @@ reason = "Gray-coded FIFO and staging pointers and single-bit status flags into 
 scheme = "qualified"
 from = ["u_desc_intake.u_desc_fifo.g_gated_storage.g_entry[0].word", "u_desc_intake.u_desc_fifo.g_gated_storage.g_entry[1].word", "u_desc_intake.u_desc_fifo.g_gated_storage.g_entry[2].word", "u_desc_intake.u_desc_fifo.g_gated_storage.g_entry[3].word", "u_desc_intake.u_desc_fifo.g_gated_storage.g_entry[4].word", "u_desc_intake.u_desc_fifo.g_gated_storage.g_entry[5].word", "u_desc_intake.u_desc_fifo.g_gated_storage.g_entry[6].word", "u_desc_intake.u_desc_fifo.g_gated_storage.g_entry[7].word", "u_desc_intake.u_credit_fifo.storage", "u_frame_path.u_fetch.u_request_fifo.storage"]
 reason = "FIFO words, read only below the synchronized Gray write pointer"
+
+# hold and area recovery after release 1.0 (route-9: 22,420.8 um2 of standard cells, 103.8 mW on the workload at TT)
+[[goal]]
+figure = "cell_area_um2"
+max = 21700
+
+[[goal]]
+figure = "power_mw"
+max = 103.8
