@@ -30,6 +30,9 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)pin_place.tcl
 export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
 export GPL_TIMING_DRIVEN = 1
+# Timing-driven placement repairs only to weight its nets: the buffers it kept on the half-spread placement were 8,354
+# of route-9's 11,279 repair buffers, most of them on nets that were short once placed (runs/buffers-1.rst).
+export GPL_KEEP_OVERFLOW = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.56
 export TNS_END_PERCENT = 100
