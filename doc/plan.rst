@@ -997,11 +997,8 @@ Macro placement
 
 Every kit macro has its pins on its west face. Macros of one kind stand in
 facing pairs, the west one mirrored so its pins face east, with a 10 um pin
-channel between them for their access logic. The staging regfiles' channels
-are 14 um: each pair faces 424 pins into its channel, and the regfiles block
-M2 and M4, so every net that leaves the channel east or west climbs to M6
-beside the pin faces, where global routing left 19 gcell edges one track
-short with 10 um (route-9). Neighbouring pairs stand back to back. Macros keep a 2 um halo towards standard cells and the core edge.
+channel between them for their access logic. Neighbouring pairs stand back
+to back. Macros keep a 2 um halo towards standard cells and the core edge.
 The east-side groups are placed from the east edge and keep their distance
 to it when the width changes. Coordinates are for the estimated outline,
 from the core's south-west corner.
@@ -1021,7 +1018,7 @@ from the core's south-west corner.
    * - south-east, x 99.7 to 186.6, y 2 to 44
      - fragment state as two facing pairs, segmentation logic between them
        and the lookup banks
-   * - centre south, x 40 to 102, y 40 to 76
+   * - centre south, x 40 to 94, y 40 to 76
      - staging regfiles as two facing pairs, rotator and merge beneath them
    * - south edge, x 90 to 130
      - ``core_clk`` pin, root cluster, pull capture, output register, idle
@@ -1057,10 +1054,17 @@ Pins
      - 364, x 20 to 95
      - ``fab_clk``, ``tm_*``
    * - west
-     - 137
+     - 137, y 85 to the north corner
      - ``csr_*``, ``csr_clk_out``, ``scan_clk``, ``scan_en``, ``scan_in``,
        ``scan_out``, ``test_mode``, ``core_rst_n``, ``fab_rst_n``,
        ``csr_rst_n``
+
+The west pins stand north of the staging regfiles, from 4 um above their top
+edge. The register port's logic lies east of the centre, so its nets cross
+the die. Level with the regfiles they could pass only over them on M6,
+since the regfiles block M2 and M4, and with the pins spread along the
+whole edge global routing left M6 one track short at 19 to 28 gcell edges on
+the regfiles' faces (route-9, route-10).
 
 Return corridor
 ~~~~~~~~~~~~~~~

@@ -79,8 +79,8 @@ proc pin_buffers {block report} {
   set touched $names
   foreach name $names {
     foreach pin [get_pins -of_objects [get_nets $name] -filter "direction == input"] {
-      if {![get_property [get_cells -of_objects $pin] is_macro]} continue
       set iterm [sta::sta_to_db_pin $pin]
+      if {![[[$iterm getInst] getMaster] isBlock]} continue
       lassign [$iterm getAvgXY] found x y
       set box [[$iterm getInst] getBBox]
       set outward [expr {$x < ([$box xMin] + [$box xMax]) / 2 ? -2.0 : 2.0}]

@@ -40,23 +40,21 @@ proc place {inst x y orientation} {
 }
 
 # Lays out four macros from x as two facing pairs, back to back: the first of each pair is mirrored so that its pins face east into the channel.
-proc place_pairs {macros x y {gap {}}} {
+proc place_pairs {macros x y} {
   global halo channel
-  if {$gap eq ""} { set gap $channel }
   foreach {west east} $macros {
     place $west $x $y MY
-    set x [expr {ceil(($x + [macro_width $west] + $gap) / 0.432) * 0.432}]
+    set x [expr {ceil(($x + [macro_width $west] + $channel) / 0.432) * 0.432}]
     place $east $x $y R0
     set x [expr {ceil((round($x / 0.432) * 0.432 + 0.216 + [macro_width $east]) / 0.432) * 0.432}]
   }
 }
 
 # width of the pairs with their channels, and one grid step a macro for rounding
-proc pairs_width {macros {gap {}}} {
+proc pairs_width {macros} {
   global halo channel
-  if {$gap eq ""} { set gap $channel }
   set pairs [expr {[llength $macros] / 2}]
-  set width [expr {$pairs * ($gap + 0.216) + ([llength $macros] - 1) * 0.432}]
+  set width [expr {$pairs * ($channel + 0.216) + ([llength $macros] - 1) * 0.432}]
   foreach inst $macros { set width [expr {$width + [macro_width $inst]}] }
   return $width
 }
@@ -81,14 +79,10 @@ set fragment_x [expr {floor(($translate_x - $channel - [pairs_width $fragment]) 
 place_pairs $fragment $fragment_x 2.16
 
 # staging regfiles centre south, clear of the fragment-state group
-# Each pair faces 424 pins into its channel, and the regfiles block M2 and M4, so the nets that leave the channel
-# east and west all climb to M6 beside the pin faces. With 10 um, global routing left M6 one track short at 19 gcell
-# edges there (route-9), so these channels are 14 um.
 set staging [macros_of $block fakeregfile_128x64]
-set staging_channel 14.0
-set staging_x [expr {min(40.0 * $scale_x, $fragment_x - 2 * $halo - [pairs_width $staging $staging_channel])}]
+set staging_x [expr {min(40.0 * $scale_x, $fragment_x - 2 * $halo - [pairs_width $staging])}]
 set staging_y [expr {40.0 * $scale_y}]
-place_pairs $staging $staging_x $staging_y $staging_channel
+place_pairs $staging $staging_x $staging_y
 
 foreach inst [concat $translate $lookup $fragment $staging] {
   $inst setPlacementStatus FIRM

@@ -102,25 +102,34 @@ proc first_stage {inst domain_of} {
   expr {[dict exists $domain_of $other] && [dict get $domain_of $other] ne $own}
 }
 
-# eight chains of equal length; a first stage at a chain's end changes place with the latest other flop of its tree
+# eight chains of equal length
+# A first stage that would end a chain or launch into a lockup latch changes place with the latest other flop of its tree.
+proc move_first_stage {flops last domain_of tree_index} {
+  set tail [lindex $flops $last]
+  if {![first_stage $tail $domain_of]} { return $flops }
+  set tree [dict get $tree_index $tail]
+  for {set index [expr {$last - 1}]} {$index >= 0} {incr index -1} {
+    set candidate [lindex $flops $index]
+    if {[dict get $tree_index $candidate] != $tree} break
+    if {![first_stage $candidate $domain_of]} {
+      set flops [lreplace $flops $index $index $tail]
+      return [lreplace $flops $last $last $candidate]
+    }
+  }
+  utl::error FLW 902 "the first stage [$tail getName] ends a chain or a tree with no flop of its tree to take its place"
+}
+
 set total [llength $sequence]
 set chains {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set flops [lrange $sequence [expr {$chain * $total / $chain_count}] [expr {($chain + 1) * $total / $chain_count - 1}]]
   set last [expr {[llength $flops] - 1}]
-  set tail [lindex $flops $last]
-  if {[first_stage $tail $domain_of]} {
-    set tree [dict get $tree_index $tail]
-    for {set index [expr {$last - 1}]} {$index >= 0} {incr index -1} {
-      set candidate [lindex $flops $index]
-      if {[dict get $tree_index $candidate] != $tree} { set index -1; break }
-      if {![first_stage $candidate $domain_of]} break
+  for {set index 0} {$index < $last} {incr index} {
+    if {[dict get $tree_index [lindex $flops $index]] != [dict get $tree_index [lindex $flops [expr {$index + 1}]]]} {
+      set flops [move_first_stage $flops $index $domain_of $tree_index]
     }
-    if {$index < 0} { utl::error FLW 902 "chain $chain ends on the first stage [$tail getName] with no flop of its tree to take its place" }
-    set flops [lreplace $flops $index $index $tail]
-    set flops [lreplace $flops $last $last $candidate]
   }
-  lappend chains $flops
+  lappend chains [move_first_stage $flops $last $domain_of $tree_index]
 }
 
 # scan_in to SI, QN to the next SI, the last QN to scan_out
