@@ -9,7 +9,12 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
-read_spef $::env(SPEF_FILE)
+if {$::env(SPEF_FILE) ne ""} {
+  read_spef $::env(SPEF_FILE)
+} else {
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
 set mode $::env(MODE)
 set corner $::env(CORNER)
 set block [ord::get_db_block]
