@@ -174,9 +174,9 @@ foreach net $::region_nets {
   # the gates and the ungated root are held by dont_touch, which would refuse a buffer behind them
   unset_dont_touch $root
   while {$target - $centre > $step / 2 && $added < 16} {
-    insert_buffer -net $net -buffer_cell BUFx4_ASAP7_75t_L -location $root_location \
-      -buffer_name clock_delay -net_name clock_delay
-    lappend ::balance_buffers [get_full_name [get_cells -of_objects [get_pins -of_objects [get_nets $net] -filter "direction == input"]]]
+    set buffer [insert_buffer -net $net -buffer_cell BUFx4_ASAP7_75t_L -location $root_location \
+      -buffer_name clock_delay -net_name clock_delay]
+    lappend ::balance_buffers [get_full_name $buffer]
     estimate_parasitics -placement
     set new_centre [midpoint [late_arrivals [tree_sinks $net]]]
     set step [expr {max(5.0, $new_centre - $centre)}]
@@ -236,9 +236,9 @@ foreach gated_net $::fab_gated_nets {
   set added 0
   unset_dont_touch $gate
   while {$fab_target - $centre > $step / 2 && $added < 16} {
-    insert_buffer -net $gated_net -buffer_cell BUFx4_ASAP7_75t_L \
-      -location [list [expr {double($gate_x) / $dbu}] [expr {double($gate_y) / $dbu}]] -buffer_name clock_delay -net_name clock_delay
-    lappend ::balance_buffers [get_full_name [get_cells -of_objects [get_pins -of_objects [get_nets $gated_net] -filter "direction == input"]]]
+    set buffer [insert_buffer -net $gated_net -buffer_cell BUFx4_ASAP7_75t_L \
+      -location [list [expr {double($gate_x) / $dbu}] [expr {double($gate_y) / $dbu}]] -buffer_name clock_delay -net_name clock_delay]
+    lappend ::balance_buffers [get_full_name $buffer]
     estimate_parasitics -placement
     set new_centre [midpoint [late_arrivals [tree_sinks $gated_net]]]
     set step [expr {max(5.0, $new_centre - $centre)}]
