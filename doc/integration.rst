@@ -361,30 +361,48 @@ routed netlist holds them, and the RTL ties ``scan_out`` low. Both ends of
 every chain pass an AND gate with ``scan_en``, so that ``scan_out`` stays low
 and ``scan_in`` is ignored in functional mode.
 
-Each chain stays within one clock tree, so no chain needs a lockup latch.
-Every flop drives the next scan input from its inverting output, so a chain
-with an odd number of flops returns its data inverted. The stitching lines
-of the placement log give the length and the end flops of each chain.
+The chains are stitched tree by tree: the flops of one leaf clock tree (a
+regional gate, an ungated branch, a FIFO entry gate, the staging count or
+return gate, or the ``csr_clk`` tree) stay together, and where a chain passes
+to the next tree a lockup latch (``scan_lockup_*``, open while the launching
+tree's clock is low) holds the bit through the launching edge. The latches
+add no shift cycle. Every flop drives the next scan input from its
+inverting output, so a chain with an odd number of flops returns its data
+inverted. The stitching lines of the placement log give the length, trees
+and end flops of each chain.
 
-.. list-table:: Chains, route-9
+.. list-table:: Chains, route-11
    :header-rows: 1
-   :widths: 20 40 40
+   :widths: 14 46 20 20
 
    * - Chain
-     - Functional clock of its flops
+     - Clock trees of its flops
      - Flops
-   * - 0 to 4
-     - ``core_clk``
-     - 4,172 each
+     - Lockup latches
+   * - 0 to 3
+     - ``core_clk`` segmentation
+     - 3,370, 3,370, 3,371, 3,370
+     - none
+   * - 4
+     - ``core_clk`` segmentation, descriptor holding
+     - 3,370
+     - 1
    * - 5
-     - ``core_clk``
-     - 4,170
+     - ``core_clk`` descriptor holding, staging read
+     - 3,371
+     - 1
    * - 6
-     - ``fab_clk``
-     - 1,193
+     - ``core_clk`` staging read, counters, lookup, translation
+     - 3,370
+     - 3
    * - 7
-     - ``csr_clk``
-     - 740
+     - ``core_clk`` translation and ungated branch, every ``fab_clk`` tree,
+       ``csr_clk``
+     - 3,371
+     - 13
+
+A load or unload of the chains takes 3,371 ``scan_clk`` cycles, 16.9 us at
+200 MHz.
 
 The shift mode budgets are 2000 ps in and out on every port against
 ``scan_clk``, 40% of the shift period, for the tester through the pads. No
