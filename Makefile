@@ -172,7 +172,7 @@ signoff: $(BUILD)/final/balloch_dsf.gds
 	  echo $$? > build/signoff/full.status; tail -1 build/signoff/full.log
 	status=0; for step in check trunk-final four-state handoff "slvt SLVT_DEF=$(BUILD)/final/balloch_dsf.def" \
 	  "power-idle POWER_DB=$(RESULTS)/6_final.odb POWER_SPEF=$(BUILD)/final/balloch_dsf.spef" \
-	  "scan-shift SCAN_NETLIST=$(POWER)/netlist.v SCAN_DIR=$(BUILD)/scan_shift_final"; do \
+	  "scan-shift SCAN_NETLIST=$(POWER)/netlist.v SCAN_DIR=$(BUILD)/scan_shift_final" buffers overflow; do \
 	  $(MAKE) --no-print-directory $$step || status=1; done; \
 	  test $$status -eq 0 -a "$$(cat build/signoff/full.status)" -eq 0
 
@@ -345,6 +345,13 @@ $(HANDOFF_DIR)/views.done: $(STAMPS)/handoff.sha
 
 handoff: $(HANDOFF_DIR)/views.done
 	$(PYTHON) scripts/check_handoff.py --views $(HANDOFF_DIR) --lef $(HANDOFF_LEF) --interface doc/interface.rst --die $(DIE_SIZE)
+
+# global routing must end with no gcell edge over its capacity
+.PHONY: overflow
+CONGESTION_REPORT ?= $(BUILD)/grt/congestion.rpt
+overflow: $(BUILD)/grt/balloch_dsf.def
+	edges=$$(grep -c '^violation type' $(CONGESTION_REPORT)); \
+	  echo "global route: $${edges:-no report} gcell edges over capacity"; test "$$edges" = 0
 
 # hold and repair buffers of the routed design by mode, corner, clock tree and what they drive, with the counts judged
 .PHONY: buffers

@@ -172,6 +172,8 @@ foreach net $::region_nets {
   set step 20.0
   set added 0
   # the gates and the ungated root are held by dont_touch, which would refuse a buffer behind them
+  # The first delay buffer also takes the root's wire and moves the centre by more than its own delay, so the step
+  # that decides on one more is held to 25 ps, about two buffers at SS (route-11: the ungated branch stopped 24 ps short).
   unset_dont_touch $root
   while {$target - $centre > $step / 2 && $added < 16} {
     set buffer [insert_buffer -net $net -buffer_cell BUFx4_ASAP7_75t_L -location $root_location \
@@ -179,7 +181,7 @@ foreach net $::region_nets {
     lappend ::balance_buffers [get_full_name $buffer]
     estimate_parasitics -placement
     set new_centre [midpoint [late_arrivals [tree_sinks $net]]]
-    set step [expr {max(5.0, $new_centre - $centre)}]
+    set step [expr {min(25.0, max(5.0, $new_centre - $centre))}]
     set centre $new_centre
     incr added
   }
