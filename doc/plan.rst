@@ -1054,17 +1054,10 @@ Pins
      - 364, x 20 to 95
      - ``fab_clk``, ``tm_*``
    * - west
-     - 137, y 85 to the north corner
+     - 137
      - ``csr_*``, ``csr_clk_out``, ``scan_clk``, ``scan_en``, ``scan_in``,
        ``scan_out``, ``test_mode``, ``core_rst_n``, ``fab_rst_n``,
        ``csr_rst_n``
-
-The west pins stand north of the staging regfiles, from 4 um above their top
-edge. The register port's logic lies east of the centre, so its nets cross
-the die. Level with the regfiles they could pass only over them on M6,
-since the regfiles block M2 and M4, and with the pins spread along the
-whole edge global routing left M6 one track short at 19 to 28 gcell edges on
-the regfiles' faces (route-9, route-10).
 
 Return corridor
 ~~~~~~~~~~~~~~~

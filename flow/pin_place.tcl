@@ -36,14 +36,6 @@ foreach inst [$block getInsts] {
 set north_end [expr {$lookup_west - 4.0}]
 set_io_pin_constraint -pin_names [port_names $block {tm_* fab_clk}] -region top:10-$north_end
 
-# west edge, registers, scan and resets, north of the staging regfiles
-# The register file sits east, so the register port's nets cross the die. Level with the regfiles they can only pass
-# over them on M6, which global routing left one track short at the regfiles' pin faces (route-10: 30 gcell edges).
-set staging_top 0.0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "fakeregfile_128x64"} {
-    set staging_top [expr {max($staging_top, double([[$inst getBBox] yMax]) / $dbu)}]
-  }
-}
+# west edge, registers, scan and resets
 set west_ports [port_names $block {csr_* scan_* test_mode *_rst_n}]
-set_io_pin_constraint -pin_names $west_ports -region left:[expr {$staging_top + 4.0}]-*
+set_io_pin_constraint -pin_names $west_ports -region left:*

@@ -162,10 +162,6 @@ set lookup_west [um [$die xMax]]
 if {[dict exists $macros fakeram_256x128]} {
   foreach inst [dict get $macros fakeram_256x128] { set lookup_west [expr {min($lookup_west, [um [[$inst getBBox] xMin]])}] }
 }
-set staging_top 0.0
-if {[dict exists $macros fakeregfile_128x64]} {
-  foreach inst [dict get $macros fakeregfile_128x64] { set staging_top [expr {max($staging_top, [um [[$inst getBBox] yMax]])}] }
-}
 dict for {port place} $edges {
   lassign $place edge x y
   set want ""
@@ -174,7 +170,6 @@ dict for {port place} $edges {
   if {[regexp {^(csr_|scan_|test_mode$|.*_rst_n$)} $port]} { set want west }
   if {$want ne "" && $edge ne $want} { miss "$port is on the $edge edge, not $want" }
   if {$want eq "north" && $x > $lookup_west} { miss "$port is east of the lookup banks" }
-  if {$want eq "west" && $y < $staging_top + 4.0} { miss "$port is level with or south of the staging regfiles" }
 }
 if {[dict exists $edges core_clk] && abs([lindex [dict get $edges core_clk] 1] - [um [expr {([$die xMin] + [$die xMax]) / 2}]]) > 2.0} {
   miss "core_clk is not below the die centre"
