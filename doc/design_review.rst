@@ -339,14 +339,14 @@ that test or run exists and passes.
        result queue included); the flow cuts whatever it finds into eight
        equal parts and the check holds the 1% bound.
      - floorplan and scan check on the placed design
-     - open: route-10
+     - closed: the check passed on the placed design in CI at e3f2c5d (8 chains of 3,370 or 3,371, 18 latches, 19 trees) and failed on a layout with one latch bypassed
    * - U2
      - The plan said 18 leaf trees; there are 19 (7 + 8 + 2 + 1 + 1), and 18
        is the crossing count.
      - low
      - Corrected.
      - floorplan and scan check (reports both counts)
-     - open: route-10
+     - closed: the check passed on the placed design in CI at e3f2c5d (8 chains of 3,370 or 3,371, 18 latches, 19 trees) and failed on a layout with one latch bypassed
    * - U3
      - Half-period argument at the largest insertion difference, at SS and
        FF in both modes: holds, but the setup sentence left out the latch
@@ -354,7 +354,7 @@ that test or run exists and passes.
      - low
      - Setup figure restated (about 330 ps for ``core_clk``).
      - sign-off slack, both modes at SS, TT and FF
-     - open: route-10
+     - open: no layout of the revised flow has been routed and signed off (runs/route-10.rst, runs/route-11.rst)
    * - U4
      - A ``csr_clk`` divider in a chain would sit on no leaf tree, about
        200 ps from its neighbours.
@@ -362,7 +362,7 @@ that test or run exists and passes.
      - The plan states that the divider is a plain flop outside the chains.
      - floorplan and scan check (every scan flop on a chain, each chain
        tree by tree)
-     - open: route-10
+     - closed: the check passed on the placed design in CI at e3f2c5d (8 chains of 3,370 or 3,371, 18 latches, 19 trees) and failed on a layout with one latch bypassed
    * - U5
      - The plan gave no insertion or skew for ``scan_clk`` in shift mode; the
        ``csr_clk`` mux sits after the divider and would see ``scan_clk``
@@ -373,7 +373,7 @@ that test or run exists and passes.
        functional offset; the 80 ps skew limit is one of the functional
        clocks.
      - sign-off slack and clocks in shift mode at SS and FF
-     - open: route-10
+     - open: no layout of the revised flow has been routed and signed off (runs/route-10.rst, runs/route-11.rst)
    * - U6
      - Chain through the eight descriptor FIFO entry trees: each latch is
        clocked from its launching entry's gate; with that gate off the
@@ -381,7 +381,7 @@ that test or run exists and passes.
      - low
      - No change; the stopped-gate case is stated.
      - sign-off slack, functional mode at SS and FF
-     - open: route-10
+     - open: no layout of the revised flow has been routed and signed off (runs/route-10.rst, runs/route-11.rst)
    * - U7
      - Chain ends: the plan gave no scan port delays, widths or port skew
        for ``scan_clk``.
@@ -390,7 +390,7 @@ that test or run exists and passes.
        the mean ``scan_clk`` arrival, port registers within 5% of the period;
        no latch before ``scan_out``.
      - sign-off slack (shift-mode ports) and clocks (port skew)
-     - open: route-10
+     - open: no layout of the revised flow has been routed and signed off (runs/route-10.rst, runs/route-11.rst)
    * - U8
      - The 800 ps crossing bound was not defined in the plan, and the two
        links between domains are crossings unless ``scan_en`` is held low.
@@ -398,7 +398,7 @@ that test or run exists and passes.
      - Stated, with the hold of ``scan_en`` and ``test_mode`` at 0 in the
        crossing and equivalence checks.
      - sign-off crossings, equiv and rtl; equivalence in CI
-     - open: route-10
+     - open: equivalence of the placed netlist with the RTL passed in CI at e3f2c5d; the sign-off crossing, equiv and rtl checks have not run on a layout with latches
    * - U9
      - A synchronizer's first stage at the end of a tree would drive a
        lockup latch, a load that the crossing check counts.
@@ -406,7 +406,7 @@ that test or run exists and passes.
      - The stitching moves a first stage away from a tree's end as from a
        chain's end, and the check fails a latch after a first stage.
      - floorplan and scan check
-     - open: route-11
+     - open: the stitching rule is in the flow (3c2832b) and the check's rule passed in CI at e3f2c5d; no latch of route-10 followed a first stage either, so neither rule has yet been seen to act
    * - U10
      - ``csr_clk`` against ``core_clk``: a ``csr_clk`` latch opens at a
        ``core_clk`` rising edge and gives no half period.

@@ -23,3 +23,5 @@ route-8,bcd7def,routed and ECO,+14.4,0,+1.6,40 gcell edges one track short,0,160
 signoff-6,bcd7def,whole sign-off,+14.4,0,+1.6,40 gcell edges one track short,0,160943,22420.8,244.404 x 195.480,layout of route-8; SIGNOFF FAIL on clocks port_skew fab_clk at SS (81.0 ps against 62.5) and open goal bench_idle_gbps 1.82; own checks pass but the trunk report
 route-9,c3e4993,routed and ECO,+11.8,0,+2.6,24 gcell edges one track short,0,161824,22420.8,244.404 x 195.480,fab_clk branches balanced to one target; fab port registers 285.0 to 318.7 ps at SS; trunk report every target met; idle power 9.00%
 signoff-7,c3e4993,whole sign-off,+11.8,0,+2.6,24 gcell edges one track short,0,161824,22420.8,244.404 x 195.480,layout of route-9; SIGNOFF OPEN (27 passed; open: goals bench_idle_gbps 1.82); own checks all pass; release 1.0
+route-10,a1201a2,detailed route (ECO failed),-41.2 at clock tree,-90.9 at clock tree,not judged,30 gcell edges one track short,6 on one regfile pin net,142264,not measured,244.404 x 195.480,chains tree by tree with 18 lockup latches; no buffers kept from global placement; 14 um staging channels; 8031 hold buffers (1712 on scan links) and 7802 repair buffers before the ECO
+route-11,6e40fbf,global route (stopped),-177.3 at clock tree,-22990.2 at clock tree,not judged,52 gcell edges over capacity,not routed,not counted,not measured,244.404 x 195.480,west pins north of the regfiles; csr_clk leaves about 80 ps later than route-10; core_clk to csr_clk paths over-buffered for hold; 10321 hold buffers at global route
