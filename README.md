@@ -24,11 +24,12 @@ The figures below come from run route-9, built by `make final` with 8
 threads from commit c3e4993 (RTL of 19a4cd2, unchanged since), and from its
 whole sign-off run signoff-7 with the project's checks that `make signoff`
 runs after it, unless the run column says otherwise; they are recorded in
-commit 25b8df6 (runs/signoff-7.rst). Later commits change records,
-documents and the floorplan picture only. Route-9 was built in an empty
-build folder of the working checkout, not in a fresh clone; `.ci/run`
-passed in a fresh clone with an empty HOME at commit dcaa973 (7 passed,
-runs/signoff-7.rst).
+commit 25b8df6 (runs/signoff-7.rst). Route-9 was built in an empty build
+folder of the working checkout, not in a fresh clone. The flow has changed
+since (scan chains, global placement, clock balancing, ECO; see "After
+release 1.0" below), and no layout of the flow at the head of the
+repository has been routed yet, so these figures are release 1.0's, not the
+head's.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -108,12 +109,53 @@ Open:
 - Hold at FF on the lookup banks' address pins has 2.6 ps of slack, on
   the macros' typical views derated by 10%: every figure that touches the
   SRAMs is an estimate.
-- 17,789 hold buffers, mostly for shift-mode hold between trees at FF; a
-  chain order that keeps neighbours on one tree was not tried.
+- 17,789 hold buffers and 11,279 repair buffers on route-9; the work after
+  release 1.0 below has not reached a routed layout.
 - `signoff run --release` has no verdict on record: it refuses `--only`, and
   a whole run (about two hours) did not fit after signoff-7. Its rule is
   that an open item fails, so it would not pass while `bench_idle_gbps` is
   pending (doc/release-1.0.rst).
+
+## After release 1.0
+
+Release 1.1 (hold and area recovery) is open. Done so far:
+
+- `make buffers` breaks a routed layout's hold and repair buffers down by
+  mode, corner, clock tree and load, and judges the hold buffer counts
+  (at most 8,500, at most 2,500 on scan links). On route-9: 17,789 and
+  11,159, both over, with the causes in `runs/buffers-1.rst`: scan links
+  between regional trees (10,007), `core_clk` into the late `csr_clk` tree
+  (about 1,750), `fab_clk` and `core_clk` trees in shift mode (1,464), and
+  8,354 repair buffers kept from timing-driven global placement.
+- The scan chains are stitched tree by tree: 19 leaf trees in a derived
+  order, eight chains of 3,370 or 3,371 flops (route-9: up to 4,172), 18
+  lockup latches at the crossings, 16.9 us a load. The plan's scan section
+  was reviewed first (`doc/design_review.rst`, rows U1 to U10), and the
+  floorplan and scan check holds the new rule. Global placement keeps none
+  of its repair buffers.
+- Route-10 (`runs/route-10.rst`) with these changes had 8,031 hold buffers,
+  1,712 on scan links, and 7,802 repair buffers after detailed routing,
+  estimated before extraction, but failed in the ECO on one regfile pin net
+  after its staging channels had been widened to 14 um. Route-11
+  (`runs/route-11.rst`) moved the west pins north of the regfiles and fixed
+  two faults in the clock balancing; its `csr_clk` leaves came about 80 ps
+  later than route-10's, hold repair over-buffered the `core_clk` to
+  `csr_clk` paths (-177.3 ps of setup after the clock tree), and global
+  routing left 52 edges over capacity. Both changes that made it worse (14 um
+  channels, north pin band) are undone at the head.
+- CI runs the bench beside placement and the placed-design checks side by
+  side: `.ci/run` passed in a fresh clone with an empty HOME at e3f2c5d (7
+  passed) in 22.5 minutes beside a flow run; alone it was not timed. The
+  scan shift simulation passed through all 8 chains of that clone's placed
+  netlist, its 18 latches included.
+
+Open for release 1.1: a routed layout of the head's flow, its whole
+sign-off with `--release` (the goals `cell_area_um2` at most 21,700 um2 and
+`power_mw` at most 103.8 mW now stand in `signoff/balloch_dsf.toml` and have
+not been judged), global routing with no overflow (`make overflow`; the
+register port's nets from the west edge to the register file east of the
+centre are the cause found so far), the `csr_clk` insertion (the `core_clk`
+to `csr_clk` hold buffers), and CI within 20 minutes alone.
 
 ## Outline and freeze
 
@@ -172,7 +214,10 @@ place-and-route, simulation and equivalence tools named in
 | `make power-idle`, `make power-breakdown` | idle against full-load power at TT, and its split by clock branch, unit and port |
 | `make trunk-doc`, `make picture-regions` | the trunk report document and the floorplan picture from a routed build |
 | `make check-cases` | each own check run once on a bad input, which it must reject |
+| `make buffers`, `make overflow` | hold and repair buffers of the routed layout by mode, corner, tree and load, with the hold buffer limits; global route overflow |
 
-`.ci/run` installs what it needs and calls `make ci`. Each stage is redone
+`.ci/run` installs what it needs and calls `make ci`, which runs the bench
+beside synthesis and placement and then the checks of the placed design
+side by side. Each stage is redone
 when the content of its inputs changes. `build/` may be a link to a cache
 folder.
