@@ -436,18 +436,20 @@ bench:
 	  status=$$?; tail -1 build/ci/bench.log; test $$status -eq 0
 
 # continuous integration: each step runs whatever the one before left, and a step that can't run fails
-# The bench needs no layout, so it runs beside synthesis and placement; the checks of the placed design then run side by side.
-CI_FIRST := bench place
+# The bench needs no layout, so it runs beside synthesis and placement, and the checks of the placed design start side
+# by side as soon as placement ends.
+CI_BESIDE := bench
 CI_AFTER_PLACE := equiv early check check-cases
 ci:
 	@mkdir -p build/ci; rm -f build/ci/*.result; \
 	run_step() { start=$$(date +%s); \
 	  if $(MAKE) --no-print-directory $$1 > build/ci/step-$$1.log 2>&1; then result=PASS; else result=FAIL; tail -15 build/ci/step-$$1.log; fi; \
 	  echo "$$result $$1 ($$(( $$(date +%s) - start )) s)" | tee build/ci/$$1.result; }; \
-	for step in $(CI_FIRST); do run_step $$step & done; wait; \
+	for step in $(CI_BESIDE); do run_step $$step & done; \
+	run_step place; \
 	for step in $(CI_AFTER_PLACE); do run_step $$step & done; wait; \
 	passed=0; failed=0; \
-	for step in $(CI_FIRST) $(CI_AFTER_PLACE); do \
+	for step in $(CI_BESIDE) place $(CI_AFTER_PLACE); do \
 	  if grep -q '^PASS' build/ci/$$step.result 2> /dev/null; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; \
 	echo "$$passed $$failed" > build/ci/summary; \
