@@ -17,8 +17,10 @@ proc reported_nets {report} {
 }
 
 # rows opened for new cells: fillers out, every placed cell held where it stands
+# The filler list only grows: a round that leaves no gap for one threshold's fillers would otherwise drop them from
+# the list, and the next round could not fill beside that threshold's cells (route-12 stopped there with no LVT filler).
 proc open_rows {block} {
-  set ::fillers {}
+  if {![info exists ::fillers]} { set ::fillers {} }
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[regexp {^(FILLER|DECAP)} $master] && $master ni $::fillers} { lappend ::fillers $master }
