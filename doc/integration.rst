@@ -7,9 +7,9 @@ functional clocks and a scan clock, and has one supply pair and 659 signal
 pins on its south, north and west edges. This manual gives what the chip
 needs to place, connect, time, power and test the block. The ports and their
 protocols are defined in the Balloch-DSF interface specification and the
-block's structure in the Balloch-DSF design plan. Figures marked route-9 are
-those of that layout, the one of release 1.0, and the views of each build
-give them again.
+block's structure in the Balloch-DSF design plan. Figures marked route-12
+are those of that layout, the one of release 1.1, and the views of each
+build give them again.
 
 Outline and layers
 ------------------
@@ -53,9 +53,9 @@ for hold on every clock. The jitter of the chip's clocks at the block's pins
 must stay within them.
 
 Each clock has its own tree inside the block, and ``core_clk`` has a
-regionally gated trunk. On route-9 at SS the leaves see ``core_clk`` 281.9 to
-332.3 ps after its pin, ``fab_clk`` 260.3 to 318.9 ps after its pin and
-``csr_clk`` 385.2 to 390.4 ps after the ``core_clk`` pin (Balloch-DSF clock
+regionally gated trunk. On route-12 at SS the leaves see ``core_clk`` 279.8
+to 334.4 ps after its pin, ``fab_clk`` 284.4 to 320.2 ps after its pin and
+``csr_clk`` 372.0 to 383.8 ps after the ``core_clk`` pin (Balloch-DSF clock
 trunk and idle power report). The timing models carry these insertions in
 their arcs, so chip timing with the models accounts for them.
 
@@ -69,7 +69,7 @@ Forwarded register clock
 
 The register fabric must sample and drive every ``csr_*`` port on the rising
 edge of ``csr_clk_out``. The block tunes that edge at its pin to the mean
-arrival at its own ``csr_clk`` registers (3.3 ps off on route-9 at SS), so
+arrival at its own ``csr_clk`` registers (7.5 ps off on route-12 at SS), so
 the fabric and the block launch and capture on the same edge. ``csr_clk_out``
 keeps running through a reset of any one domain and stops only while all
 three resets are asserted together.
@@ -84,7 +84,7 @@ checked at the launching edge. Flat chip timing with the block's netlist,
 SPEF and functional SDC needs neither. ``make handoff`` prints the edge for
 each corner of the build.
 
-.. list-table:: ``csr_clk_out`` edge at the pin after the ``core_clk`` pin, route-9, with the 5% derates of the SDC
+.. list-table:: ``csr_clk_out`` edge at the pin after the ``core_clk`` pin, route-12, with the 5% derates of the SDC
    :header-rows: 1
    :widths: 20 40 40
 
@@ -92,14 +92,14 @@ each corner of the build.
      - Early (ps)
      - Late (ps)
    * - SS
-     - 326.3
-     - 376.9
+     - 327.3
+     - 378.8
    * - TT
-     - 245.8
-     - 282.6
+     - 245.7
+     - 283.1
    * - FF
-     - 199.6
-     - 229.0
+     - 199.3
+     - 229.2
 
 Resets
 ------
@@ -299,7 +299,7 @@ south edge, the ``phy_*`` pins within 30 to 70% of the width, and the
 ``tm_*`` pins and ``fab_clk`` between 10 um from the west corner and 4 um
 short of the lookup banks. Each pin is a 0.024 x 0.084 um shape at the edge.
 
-.. list-table:: Pins, route-9
+.. list-table:: Pins, route-12
    :header-rows: 1
    :widths: 10 8 8 26 48
 
@@ -342,12 +342,12 @@ abstract blocking M1 to M7 over the die, the chip grid reaches the straps at
 those two edges, with M6 straps of its own at the same heights.
 
 The block's own static IR drop is limited to 2.5% of the supply on each rail
-(design plan, Routing and power). Sign-off measured 0.51% on ``VDD`` and
-0.47% on ``VSS`` (run record signoff-7), with every M6 pin shape held at the
+(design plan, Routing and power). Sign-off measured 0.83% on ``VDD`` and
+0.77% on ``VSS`` (run record signoff-8), with every M6 pin shape held at the
 ideal supply and the macros at their estimated power. The drop of the chip's
 grid up to the block's edges, and along the M6 straps from where the chip
 feeds them, adds to these figures, and the chip must keep the sum within its
-own budget. The power figure of the same sign-off is 103.8 mW at TT on the
+own budget. The power figure of the same sign-off is 103.5 mW at TT on the
 workload run, of which the macros' share is an estimate.
 
 Scan
@@ -371,7 +371,7 @@ inverting output, so a chain with an odd number of flops returns its data
 inverted. The stitching lines of the placement log give the length, trees
 and end flops of each chain.
 
-.. list-table:: Chains, route-11
+.. list-table:: Chains, route-12
    :header-rows: 1
    :widths: 14 46 20 20
 

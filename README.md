@@ -12,7 +12,7 @@ port are sent from a result queue.
 
 ![Floorplan of balloch_dsf by clock region](doc/images/balloch_dsf_regions.png)
 
-The picture is the routed layout of run route-9 (commit c3e4993), drawn by
+The picture is the routed layout of run route-12 (commit b0c164a), drawn by
 `make picture-regions`: macros named, registers coloured by clock region
 (the ungated core_clk branch in red), pins at the die edge, no wires. The
 translation table stands on the east edge, the lookup banks north-east, the
@@ -20,44 +20,43 @@ fragment-state RAMs south-east and the staging register files in the centre.
 
 ## Targets and results
 
-The figures below come from run route-9, built by `make final` with 8
-threads from commit c3e4993 (RTL of 19a4cd2, unchanged since), and from its
-whole sign-off run signoff-7 with the project's checks that `make signoff`
-runs after it, unless the run column says otherwise; they are recorded in
-commit 25b8df6 (runs/signoff-7.rst). Route-9 was built in an empty build
-folder of the working checkout, not in a fresh clone. The flow has changed
-since (scan chains, global placement, clock balancing, ECO; see "After
-release 1.0" below), and no layout of the flow at the head of the
-repository has been routed yet, so these figures are release 1.0's, not the
-head's.
+The figures below come from run route-12, built by `make final` with 8
+threads from commit b0c164a (RTL of 19a4cd2, unchanged since release 1.0),
+from its whole sign-off run signoff-8 (`--record`, figures in
+runs/signoff.csv and runs/signoff-8.rst), and from the project's checks
+that `make signoff` runs, run on the same layout (runs/route-12.rst),
+unless the run column says otherwise. Route-12 was built in the working
+checkout's cache folder, not in a fresh clone.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Delivered rate (`bench_out_gbps`) | at least 159.25 Gb/s | 159.25 Gb/s | signoff-7 bench |
-| Payload rate, every port backlogged (`bench_payload_gbps`) | none; about 155.78 Gb/s left by headers and padding (design plan) | 154.21 Gb/s (151.7 to 154.2 over seeds 1 to 8) | signoff-7 bench; queue-1 |
-| Idle XGEM frames in the workload window (`bench_idle_gbps`) | at most 1.6 Gb/s | 1.82 Gb/s, **miss** (1.37 to 4.16 over seeds 1 to 8) | signoff-7 bench; queue-1 |
-| Endless backlog of 64-byte frames, one port pulled every 16 cycles, alone and with every other port loaded | no idle frame but the frame-end fill | none | signoff-7 bench, burst run |
-| Setup, func, SS / TT / FF | slack at least 0 | +11.8 / +142.6 / +200.3 ps | signoff-7 |
-| Hold, func, SS / TT / FF | slack at least 0 | +18.4 / +14.6 / +2.6 ps | signoff-7 |
-| Setup, shift, SS / TT / FF | slack at least 0 | +2365.8 / +2541.7 / +2615.4 ps | signoff-7 |
-| Hold, shift, SS / TT / FF | slack at least 0 | +18.4 / +13.2 / +2.6 ps | signoff-7 |
-| Port registers' clock arrival, fab_clk at SS | within 62.5 ps of the mean | 21.2 ps (core_clk 4.6 of 40.2, csr_clk 1.6 of 80.4) | signoff-7 |
-| Gate output insertion | at most 120 ps | 69.3 to 74.5 ps | route-9, trunk report |
-| Leaf insertion, core / fab / csr | at most 350 / 350 / 420 ps | 332.3 / 318.9 / 390.4 ps | route-9, trunk report |
-| Skew, core / fab / csr | at most 80 ps | 50.4 / 58.6 / 5.2 ps | route-9, trunk report |
-| `csr_clk_out` offset | at most 30 ps | 3.3 ps | route-9, trunk report |
-| core_clk flops behind a regional gate | at least 85% | 96.8% | route-9, trunk report |
-| Idle power at TT, standard cells | at most 15% of full load | 9.00% (5.468 of 60.772 mW) | route-9, extracted |
-| Power at TT, workload run, macros estimated | none | 103.8 mW | signoff-7 |
-| SLVT share of cells | at most 32% | 15.14% | route-9 |
-| Static IR drop, VDD / VSS | at most 2.5% | 0.51% / 0.47% | signoff-7 |
-| DRC, LVS, routing | clean | pass (the kit has no antenna rules; LVS traced metal to the cells' pins) | signoff-7 |
-| Mutants caught, all / control | at least 85% / 70% | 26 of 30 / 16 of 20 | signoff-7 |
-| Line and branch coverage | 100% of the points counted | pass (6 points left out with reasons) | signoff-7 |
-| Scan shift, 8 chains, routed netlist | every chain | pass | route-9 |
-| Die area (`die_area_um2`) | 49,690 to 49,700 um2 | 49,695.1 um2 (248.724 x 199.800 um) | signoff-7 |
-| Cells (estimate 50,000) | none | 124,143 synthesized, 161,824 placed other than fill | route-9 |
-| Starting utilization and aspect | at most 70%, 1.25:1 | 68.6%, 244.404 x 195.480 um core | route-9, floorplan check |
+| Delivered rate (`bench_out_gbps`) | at least 159.25 Gb/s | 159.25 Gb/s | signoff-8 bench |
+| Payload rate, every port backlogged (`bench_payload_gbps`) | none; about 155.78 Gb/s left by headers and padding (design plan) | 154.21 Gb/s | signoff-8 bench |
+| Idle XGEM frames in the workload window (`bench_idle_gbps`) | at most 1.6 Gb/s | 1.82 Gb/s, **miss** (1.37 to 4.16 over seeds 1 to 8 on release 1.0) | signoff-8 bench; queue-1 |
+| Setup, func, SS / TT / FF | slack at least 0 | +22.6 / +146.9 / +202.1 ps | signoff-8 |
+| Hold, func, SS / TT / FF | slack at least 0 | +24.1 / +16.3 / +8.3 ps | signoff-8 |
+| Setup, shift, SS / TT / FF | slack at least 0 | +220.7 / +288.3 / +321.1 (worst item: `csr_clk_out`, which carries the clock as data in shift mode) ps | signoff-8 |
+| Hold, shift, SS / TT / FF | slack at least 0 | +19.2 / +14.3 / +8.3 ps | signoff-8 |
+| Port registers' clock arrival, fab_clk at SS | within 62.5 ps of the mean | 21.1 ps (core_clk 10.6 of 40.2, csr_clk 9.9 of 80.4) | signoff-8 |
+| Gate output insertion | at most 120 ps | 68.8 to 70.9 ps | route-12, trunk report |
+| Leaf insertion, core / fab / csr | at most 350 / 350 / 420 ps | 334.4 / 320.2 / 383.8 ps | route-12, trunk report |
+| Skew, core / fab / csr | at most 80 ps | 54.6 / 35.8 / 11.8 ps | route-12, trunk report |
+| `csr_clk_out` offset | at most 30 ps | 7.5 ps | route-12, trunk report |
+| core_clk flops behind a regional gate | at least 85% | 96.8% | route-12, trunk report |
+| Idle power at TT, standard cells | at most 15% of full load | 8.81% | route-12, extracted |
+| Power at TT, workload run, macros estimated (`power_mw`) | at most 103.8 mW (release 1.0) | 103.5 mW | signoff-8 goals |
+| Standard cell area (`cell_area_um2`) | at most 21,700 um2 | 21,546.5 um2 (22,420.8 on release 1.0) | signoff-8 goals |
+| Hold buffers, all / on scan links | at most 8,500 / 2,500 | 8,272 / 1,662 (17,789 / 11,159 on release 1.0) | route-12, `make buffers` |
+| Global routing | no gcell edge over capacity | 42 edges, **miss** (24 on release 1.0) | route-12, `make overflow` |
+| SLVT share of cells | at most 32% | 12.11% | route-12 |
+| Static IR drop, VDD / VSS | at most 2.5% | 0.83% / 0.77% | signoff-8 |
+| DRC, LVS, routing | clean | pass (the kit has no antenna rules) | signoff-8 |
+| Mutants caught, all / control | at least 85% / 70% | 26 of 30 / 16 of 20 | signoff-8 |
+| Line and branch coverage | 100% of the points counted | pass (6 points left out with reasons) | signoff-8 |
+| Scan shift, 8 chains of at most 3,371 flops, 18 lockup latches, routed netlist | every chain | pass | route-12 |
+| CI (`.ci/run`, fresh clone, empty HOME) | within 20 minutes with nothing else running | 22.5 min beside a flow run at e3f2c5d (7 passed); the CI that starts the checks after placement is not yet timed alone | CI rehearsal |
+| Die area (`die_area_um2`) | 49,690 to 49,700 um2 | 49,695.1 um2 (248.724 x 199.800 um) | signoff-8 |
+| Cells (estimate 50,000) | none | 124,143 synthesized, 150,030 placed other than fill | route-12 |
 
 `COUNTERS_PER_PORT` is 2, the value in its range of 2 to 6 that comes
 nearest the cell estimate; no value reaches it. At 4 the design had 83,089
@@ -65,97 +64,56 @@ synthesized and 88,369 placed cells (run place-1).
 
 ## Closed and open
 
-**Not signed off.** The whole sign-off of route-9 (signoff-7) ends in
+**Not signed off.** The whole sign-off of route-12 (signoff-8) ends in
 SIGNOFF OPEN: 27 checks pass, 6 have nothing to judge, and one item is
-open, the locked goal `bench_idle_gbps`, listed in `signoff/pending` with its best
-figure and cause. Only SIGNOFF PASS is signed off, so release 1.0 is the
-best routed layout, handed over as not signed off (`doc/release-1.0.rst`).
+open, the locked goal `bench_idle_gbps`, listed in `signoff/pending` with
+its best figure and cause. Only SIGNOFF PASS is signed off, so release 1.1
+is the best routed layout, handed over as not signed off
+(`doc/release-1.1.rst`).
 
-Closed:
+Closed in release 1.1:
 
-- Line rate for backlogged ports (review rows S3 and S7): a slot is freed
-  when its frame's last row is requested, and a per-port result queue of four
-  entries carries what the send still needs. The workload run sends 154.21
-  Gb/s of payload in 159.25 Gb/s of words, against about 155.78 Gb/s that
-  headers and padding leave (runs/queue-1.rst).
-- Idle power: 9.00% of full load on route-9, against 15% (18.46% on
-  route-6), from the gated read-return register by the north pins and the
-  held queue copy (runs/power-1.rst, runs/route-7.rst).
-- Timing, electrical, clocks, IR, DRC, LVS, routing, crossings, equivalence,
-  bench, coverage, mutants and the rest of the sign-off checks pass on
-  route-9. The fab_clk port skew that failed signoff-6 (81.0 ps against
-  62.5 ps at SS) is fixed in the clock balancing (runs/signoff-6.rst).
-- Every clock trunk target holds on the routed design, and every project
-  check that `make signoff` runs passes: floorplan and scan, trunk report,
-  four-state, hand-off views, SLVT share, idle power and scan shift.
+- Hold buffers: the scan chains are stitched tree by tree, with lockup
+  latches at the 18 crossings between leaf clock trees, so no scan link
+  between trees needs a hold buffer; 8,272 hold buffers remain, 1,662 on
+  scan links (runs/buffers-1.rst, runs/route-12.rst). The plan's scan
+  section was reviewed before the flow changed (doc/design_review.rst, rows
+  U1 to U10).
+- Repair buffers: global placement keeps none of its own repairs, which
+  took 8,354 of release 1.0's 11,279 repair buffers; 8,360 remain.
+- Standard cell area and workload power, both under their goals.
+- Every check that passed on release 1.0 passes again, and every own check
+  but the global route overflow.
 
 Open:
 
-- Idle XGEM frames: 1.82 Gb/s in the sign-off bench's workload run against
-  at most 1.6 (1.37 to 4.16 over seeds 1 to 8). A frame that follows one
-  ending in a partly filled staging row waits one or two pulls for its last
-  rows, because the start rule must hold under the burst bound. Four
-  attempts are recorded in runs/queue-1.rst; more staging rows a port would
-  remove the cause, and the architecture does not have them.
-- Mutants 3 (segmenter resume condition) and 96 (counter request mask) have
-  no test that catches them and no argument that they are equivalent; 13,
-  29 and 91 are caught only by the bench's probes (`tb/dsf_probes.sv`),
-  which the sign-off mutant check does not count; 14, 93 and 99 (power
-  only) are argued unobservable at the ports, not proven
-  (runs/mutants-2.rst).
-- Global routing leaves 24 gcell edges one track short (40 on route-8,
-  almost all on M6 beside the staging lanes' pin faces); the detailed router
-  and the ECO stage end with no violation.
-- Hold at FF on the lookup banks' address pins has 2.6 ps of slack, on
-  the macros' typical views derated by 10%: every figure that touches the
-  SRAMs is an estimate.
-- 17,789 hold buffers and 11,279 repair buffers on route-9; the work after
-  release 1.0 below has not reached a routed layout.
-- `signoff run --release` has no verdict on record: it refuses `--only`, and
-  a whole run (about two hours) did not fit after signoff-7. Its rule is
-  that an open item fails, so it would not pass while `bench_idle_gbps` is
-  pending (doc/release-1.0.rst).
+- Global routing leaves 42 gcell edges over capacity, almost all on M6 at
+  the staging regfiles (route-9: 24). Three floorplan changes made it worse
+  (runs/grt-2.rst); the east-west traffic across the regfile row, where only
+  M6 crosses, has no room yet. The detailed router and the ECO end with no
+  violation.
+- Idle XGEM frames: 1.82 Gb/s against at most 1.6, the pending goal of
+  release 1.0 (signoff/pending, runs/queue-1.rst).
+- `core_clk` into `csr_clk`: about 1,240 hold buffers stand on these paths
+  because the `csr_clk` leaves come about 63 ps after the `core_clk` leaves,
+  the divider's own delay; a faster `csr_clk` tree or an earlier divider would
+  remove them (runs/route-12.rst, runs/buffers-1.rst cause 3).
+- Mutants 3 and 96 have no test; the testbench is locked for this job.
+- Review rows U3, U5 to U8 are covered by signoff-8's timing, clocks,
+  crossings and equivalence checks; row U9's rule has not yet been seen to
+  act on a chain.
 
-## After release 1.0
+## How release 1.1 was reached
 
-Release 1.1 (hold and area recovery) is open. Done so far:
-
-- `make buffers` breaks a routed layout's hold and repair buffers down by
-  mode, corner, clock tree and load, and judges the hold buffer counts
-  (at most 8,500, at most 2,500 on scan links). On route-9: 17,789 and
-  11,159, both over, with the causes in `runs/buffers-1.rst`: scan links
-  between regional trees (10,007), `core_clk` into the late `csr_clk` tree
-  (about 1,750), `fab_clk` and `core_clk` trees in shift mode (1,464), and
-  8,354 repair buffers kept from timing-driven global placement.
-- The scan chains are stitched tree by tree: 19 leaf trees in a derived
-  order, eight chains of 3,370 or 3,371 flops (route-9: up to 4,172), 18
-  lockup latches at the crossings, 16.9 us a load. The plan's scan section
-  was reviewed first (`doc/design_review.rst`, rows U1 to U10), and the
-  floorplan and scan check holds the new rule. Global placement keeps none
-  of its repair buffers.
-- Route-10 (`runs/route-10.rst`) with these changes had 8,031 hold buffers,
-  1,712 on scan links, and 7,802 repair buffers after detailed routing,
-  estimated before extraction, but failed in the ECO on one regfile pin net
-  after its staging channels had been widened to 14 um. Route-11
-  (`runs/route-11.rst`) moved the west pins north of the regfiles and fixed
-  two faults in the clock balancing; its `csr_clk` leaves came about 80 ps
-  later than route-10's, hold repair over-buffered the `core_clk` to
-  `csr_clk` paths (-177.3 ps of setup after the clock tree), and global
-  routing left 52 edges over capacity. Both changes that made it worse (14 um
-  channels, north pin band) are undone at the head.
-- CI runs the bench beside placement and the placed-design checks side by
-  side: `.ci/run` passed in a fresh clone with an empty HOME at e3f2c5d (7
-  passed) in 22.5 minutes beside a flow run; alone it was not timed. The
-  scan shift simulation passed through all 8 chains of that clone's placed
-  netlist, its 18 latches included.
-
-Open for release 1.1: a routed layout of the head's flow, its whole
-sign-off with `--release` (the goals `cell_area_um2` at most 21,700 um2 and
-`power_mw` at most 103.8 mW now stand in `signoff/balloch_dsf.toml` and have
-not been judged), global routing with no overflow (`make overflow`; the
-register port's nets from the west edge to the register file east of the
-centre are the cause found so far), the `csr_clk` insertion (the `core_clk`
-to `csr_clk` hold buffers), and CI within 20 minutes alone.
+`runs/buffers-1.rst` broke release 1.0's hold and repair buffers down by
+mode, corner, clock tree and load. Route-10 (`runs/route-10.rst`) stitched
+the chains tree by tree and dropped global placement's own buffers, but its
+wider staging channels left a regfile pin that the ECO could not clear.
+Route-11 (`runs/route-11.rst`) placed the west pins north of the regfiles,
+which crowded global routing further and made the `csr_clk` leaves later,
+and showed two faults in the clock balancing. Route-12 keeps the chains,
+the placement change and the balancing fixes with route-9's floorplan and
+pins. The overflow attempts are in `runs/grt-2.rst`.
 
 ## Outline and freeze
 
@@ -192,7 +150,7 @@ trunk and power.
 | `doc/design_review.rst` | review findings, their fixes and covering tests |
 | `doc/integration.rst` | clocks, resets, port budgets, pins, supplies, IR share, scan and interface duties, for chip integration |
 | `doc/trunk_report.rst` | measured gate and leaf insertion per region, skew and idle and full-load power, generated from a routed run |
-| `doc/release-1.0.rst` | the release: commit, sign-off run, verdict and open items |
+| `doc/release-1.0.rst`, `doc/release-1.1.rst` | each release: commit, sign-off run, verdict and open items |
 | `runs/` | table of runs and a record of each run that decided something |
 | `tools/README.rst` | tool versions and which tool runs each step |
 
