@@ -55,5 +55,7 @@ Open items
 * Mutant survivors 3 and 96 have no test; the testbench was locked for this
   release.
 * The layout was built in the working checkout's cache folder, not in a
-  fresh clone.
+  fresh clone. CI, which builds the flow through placement from a fresh
+  clone, passed at 909f764 with an empty HOME and nothing else running: 7
+  passed in 14 min 42 s.
 

@@ -54,7 +54,7 @@ checkout's cache folder, not in a fresh clone.
 | Mutants caught, all / control | at least 85% / 70% | 26 of 30 / 16 of 20 | signoff-8 |
 | Line and branch coverage | 100% of the points counted | pass (6 points left out with reasons) | signoff-8 |
 | Scan shift, 8 chains of at most 3,371 flops, 18 lockup latches, routed netlist | every chain | pass | route-12 |
-| CI (`.ci/run`, fresh clone, empty HOME) | within 20 minutes with nothing else running | 22.5 min beside a flow run at e3f2c5d (7 passed); the CI that starts the checks after placement is not yet timed alone | CI rehearsal |
+| CI (`.ci/run`, fresh clone, empty HOME) | within 20 minutes with nothing else running | 14 min 42 s, 7 passed, nothing else running (bench 755 s beside placement 230 s, then the early sign-off 652 s) | CI rehearsal at 909f764 |
 | Die area (`die_area_um2`) | 49,690 to 49,700 um2 | 49,695.1 um2 (248.724 x 199.800 um) | signoff-8 |
 | Cells (estimate 50,000) | none | 124,143 synthesized, 150,030 placed other than fill | route-12 |
 
