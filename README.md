@@ -96,12 +96,15 @@ Open:
   release 1.0 (signoff/pending, runs/queue-1.rst).
 - `core_clk` into `csr_clk`: about 1,240 hold buffers stand on these paths
   because the `csr_clk` leaves come about 63 ps after the `core_clk` leaves,
-  the divider's own delay; a faster `csr_clk` tree or an earlier divider would
-  remove them (runs/route-12.rst, runs/buffers-1.rst cause 3).
-- Mutants 3 and 96 have no test; the testbench is locked for this job.
-- Review rows U3, U5 to U8 are covered by signoff-8's timing, clocks,
-  crossings and equivalence checks; row U9's rule has not yet been seen to
-  act on a chain.
+  mostly from the divider's path ahead of the tree (route-9: the divider's
+  output at 174 ps against 69 to 75 ps at the gate outputs); a faster
+  `csr_clk` tree or an earlier divider would remove them (runs/route-12.rst,
+  runs/buffers-1.rst cause 3).
+- Mutants 3 and 96 have no test; the testbench was locked for this
+  release.
+- Review row U9: the rule that keeps a synchronizer's first stage away from
+  a lockup latch is in the flow and the check, but no chain has yet needed
+  it, so it has not been seen to act. Rows U1 to U8 and U10 are closed.
 
 ## How release 1.1 was reached
 
