@@ -8,9 +8,9 @@ Its design and flow are those of commit b0c164a: the RTL of release 1.0
 stitched tree by tree with 18 lockup latches, no buffers kept from
 timing-driven global placement, the clock balancing that holds its own
 delay buffers, and the ECO fixes of 3c2832b and b0c164a. Route-12 ran ``make
-final`` with 8 threads; the sign-off command then ran on its layout as signoff-8 (``--record``), and
-the project's own checks ran on the same layout as ``make signoff`` runs
-them.
+final`` with 8 threads; the sign-off command then ran on its layout as signoff-8 (``--record``) and
+signoff-9 (``--release``), and the project's own checks ran on the same
+layout as ``make signoff`` runs them.
 
 Against release 1.0 it holds 8,272 hold buffers instead of 17,789 (1,662
 instead of 11,159 on scan links), 8,360 repair buffers instead of 11,279,
@@ -42,6 +42,11 @@ views, SLVT share 12.11%, idle power 8.81% of full load, scan shift through
 all 8 chains of the routed netlist, and the hold buffer counts (8,272 and
 1,662 on scan links) pass; the global route overflow check fails with 42
 edges over capacity (``runs/grt-2.rst``).
+
+Under the release bars (``signoff run --release``, run signoff-9, 93
+minutes with nothing else running) the same layout ends in SIGNOFF FAIL: 28
+checks pass, the record check among them, and the goals check fails on the
+pending ``bench_idle_gbps`` alone (``runs/signoff-9.rst``).
 
 Open items
 ----------

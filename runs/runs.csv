@@ -27,3 +27,4 @@ route-10,a1201a2,detailed route (ECO failed),-41.2 at clock tree,-90.9 at clock 
 route-11,6e40fbf,global route (stopped),-177.3 at clock tree,-22990.2 at clock tree,not judged,52 gcell edges over capacity,not routed,not counted,not measured,244.404 x 195.480,west pins north of the regfiles; csr_clk leaves about 80 ps later than route-10; core_clk to csr_clk paths over-buffered for hold; 10321 hold buffers at global route
 route-12,b0c164a,routed and ECO,+22.6,0,+8.3,42 gcell edges over capacity,0,150030,21546.5,244.404 x 195.480,chains tree by tree with 18 lockup latches; 8272 hold buffers (1662 on scan links); 8360 repair buffers; trunk report every target met; idle power 8.81%
 signoff-8,b0c164a,whole sign-off,+22.6,0,+8.3,42 gcell edges over capacity,0,150030,21546.5,244.404 x 195.480,layout of route-12; SIGNOFF OPEN (27 passed; open: goals bench_idle_gbps 1.82); cell_area_um2 and power_mw goals pass; own checks pass but overflow
+signoff-9,b0c164a,release sign-off,+22.6,0,+8.3,42 gcell edges over capacity,0,150030,21546.5,244.404 x 195.480,layout of route-12 with --release; SIGNOFF FAIL (28 passed; failed: goals bench_idle_gbps 1.82, pending)

@@ -67,8 +67,10 @@ synthesized and 88,369 placed cells (run place-1).
 **Not signed off.** The whole sign-off of route-12 (signoff-8) ends in
 SIGNOFF OPEN: 27 checks pass, 6 have nothing to judge, and one item is
 open, the locked goal `bench_idle_gbps`, listed in `signoff/pending` with
-its best figure and cause. Only SIGNOFF PASS is signed off, so release 1.1
-is the best routed layout, handed over as not signed off
+its best figure and cause. Under the release bars (`--release`, run
+signoff-9) the same layout ends in SIGNOFF FAIL, 28 passed and the goals
+check failed on that item alone. Only SIGNOFF PASS is signed off, so release
+1.1 is the best routed layout, handed over as not signed off
 (`doc/release-1.1.rst`).
 
 Closed in release 1.1:
