@@ -34,6 +34,10 @@ export GPL_TIMING_DRIVEN = 1
 # of route-9's 11,279 repair buffers, most of them on nets that were short once placed (runs/buffers-1.rst).
 export GPL_KEEP_OVERFLOW = 0
 export GPL_ROUTABILITY_DRIVEN = 1
+# Routability-driven placement swells cells until routing demand is at this share of capacity. At its default of 1 it left
+# the mouths of the staging channels and the M6 rows over the first regfile just full; 0.9 and then 0.8 took global
+# routing from 15 to 6 and to 4 edges over capacity, with placed setup slack alike (runs/grt-3.rst).
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.8
 export PLACE_DENSITY = 0.56
 export TNS_END_PERCENT = 100
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)place_repair.tcl

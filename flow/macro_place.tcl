@@ -84,6 +84,17 @@ set staging_x [expr {min(40.0 * $scale_x, $fragment_x - 2 * $halo - [pairs_width
 set staging_y [expr {40.0 * $scale_y}]
 place_pairs $staging $staging_x $staging_y
 
+# The staging channels are for the regfiles' pins. Left open, global placement fills them with segmentation logic whose other
+# cells stand west of the row, and those nets cross a regfile on M6, the only east-west layer over it (runs/grt-2.rst, grt-3.rst). A soft
+# blockage over each channel keeps global placement out; the cells that serve the pins, and later buffers, may still stand there.
+foreach {west east} $staging {
+  set west_box [$west getBBox]
+  set east_box [$east getBBox]
+  set channel_box [odb::dbBlockage_create $block [$west_box xMax] [$west_box yMin] [$east_box xMin] [$west_box yMax]]
+  $channel_box setSoft
+  puts "floorplan: soft blockage over the channel between [$west getName] and [$east getName]"
+}
+
 foreach inst [concat $translate $lookup $fragment $staging] {
   $inst setPlacementStatus FIRM
 }

@@ -6,12 +6,15 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # cell rows, with straps on M5 and M6 and the block's supply pins on M6
-# The straps repeat every 4.32 um (16 rows, and twice the 2.16 um grid that the macros stand on), so that each macro sees the same strap pattern.
+# The M5 straps repeat every 4.32 um (16 rows, and twice the 2.16 um grid that the macros stand on), so that each macro sees the
+# same strap pattern. The M6 straps repeat every 8.64 um: M6 is the only east-west layer over the staging regfiles, and at
+# 4.32 um the straps took a sixth of its tracks where global routing ran short; the IR drop was 0.83% of the 2.5% allowed
+# (runs/grt-3.rst).
 define_pdn_grid -name core_grid -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core_grid -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core_grid -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core_grid -layer M5 -width 0.12 -spacing 0.216 -pitch 4.32 -offset 0.864
-add_pdn_stripe -grid core_grid -layer M6 -width 0.288 -spacing 0.192 -pitch 4.32 -offset 1.08 -extend_to_boundary
+add_pdn_stripe -grid core_grid -layer M6 -width 0.288 -spacing 0.192 -pitch 8.64 -offset 1.08 -extend_to_boundary
 add_pdn_connect -grid core_grid -layers {M1 M2}
 add_pdn_connect -grid core_grid -layers {M2 M5}
 add_pdn_connect -grid core_grid -layers {M5 M6}

@@ -34,7 +34,31 @@ foreach inst [$block getInsts] {
   }
 }
 set north_end [expr {$lookup_west - 4.0}]
-set_io_pin_constraint -pin_names [port_names $block {tm_* fab_clk}] -region top:10-$north_end
+
+# Return data above its staging regfile: lane i (tm_read_data[255 - 64i -: 64]) writes the regfile g_lane[i], whose pins face
+# the channel of its pair. Each lane's pins take the north edge above its own regfile, so that the return input register
+# stands above the pair and its nets come down the corridor into the channel's mouth instead of across a regfile on M6.
+set lane_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} continue
+  if {![regexp {g_lane\\?\[(\d)\\?\]} [$inst getName] -> lane]} continue
+  set box [$inst getBBox]
+  set bits {}
+  for {set bit [expr {255 - 64 * $lane}]} {$bit > 191 - 64 * $lane} {incr bit -1} {
+    lappend bits "tm_read_data\[$bit\]"
+  }
+  set_io_pin_constraint -pin_names $bits -region top:[expr {double([$box xMin]) / $dbu}]-[expr {double([$box xMax]) / $dbu}]
+  set lane_pins [concat $lane_pins $bits]
+  puts "pins: tm_read_data lane $lane above [$inst getName]"
+}
+if {[llength $lane_pins] != 256} {
+  error "pins: [llength $lane_pins] of 256 return data pins found beside the staging regfiles"
+}
+set north_ports {}
+foreach name [port_names $block {tm_* fab_clk}] {
+  if {[lsearch -exact $lane_pins $name] < 0} { lappend north_ports $name }
+}
+set_io_pin_constraint -pin_names $north_ports -region top:10-$north_end
 
 # west edge, registers, scan and resets
 set west_ports [port_names $block {csr_* scan_* test_mode *_rst_n}]
