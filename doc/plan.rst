@@ -1032,7 +1032,14 @@ from the core's south-west corner.
      - register slave, registers, counters, reset and scan logic
 
 The north-east lookup group reaches the north edge east of x = 100, so the
-north pins and the fab logic stay west of x = 95. The rotator sits between
+north pins and the fab logic stay west of x = 95.
+
+The staging channels carry only what serves the regfiles' pins. A soft
+placement blockage over each channel keeps global placement out of it,
+because segmentation logic placed there joins cells west of the row, and
+every such net crosses a regfile on M6, the only east-west layer over it
+(run records grt-2 and grt-3). Tie cells, write data hold buffers and later
+repair buffers may still stand in the channels. The rotator sits between
 the staging macros and the output register, close to the south pins. The
 translation macro stays on the east edge, because its result is stored with
 the held descriptor and never feeds the rotator.
@@ -1065,7 +1072,10 @@ Return corridor
 The 261 signals of the read return (256 data bits, port and valid) run on
 ``fab_clk`` from the north pins down a corridor west of the lookup banks to
 the staging macros, where they split into four 64-bit lanes, two into each
-staging pin channel. The corridor has no register midway, because every fab
+staging pin channel. Each lane's 64 data pins stand on the north edge
+within the width of its own regfile (lane *i* is ``tm_read_data[255 - 64i
+-: 64]``), so the input registers stand above the pair and the lane comes
+down into its channel's mouth. The corridor has no register midway, because every fab
 cycle it adds lengthens the refill loop, whose margin is 3.3 ns. It runs on
 the vertical layers M5 (48 nm pitch) and M7 (64 nm pitch), and with half of
 their tracks it is about 15 um wide. The path from the return input register
@@ -1075,7 +1085,10 @@ Routing and power
 ~~~~~~~~~~~~~~~~~
 
 Signals route on M1 to M7. The power grid uses the kit's rails and straps,
-with the block's supply pins on its top supply layer. Static IR drop must
+with the block's supply pins on its top supply layer. The M5 straps repeat
+every 4.32 um and the M6 straps every 8.64 um, because M6 is the only
+east-west layer over the staging regfiles and straps at 4.32 um took a
+sixth of its tracks there. Static IR drop must
 stay within 2.5% of the supply on each rail. The macros are taken as
 accessed every cycle, each fakeram_256x128 at 4 mW and every other macro at
 2.5 mW, 38.5 mW in all. These macro powers are estimates. The standard-cell
