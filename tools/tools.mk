@@ -57,3 +57,11 @@ endef
 # poppy: the cells' flops from a random start, with the activity of the netlist's nets from time $(2) (ps) as SAIF in $(1)
 # From an all-unknown start the netlist keeps unknowns that the RTL drops, so the flops start random instead.
 activity_options = -initreg random:1 --activity $(1) --activity-scope balloch_dsf_tb.dut --activity-from $(2)
+
+# laypnr writes a congestion report only where gcell edges are left over capacity; without the first one, the total
+# of its first congestion table must read 0, and an empty report stands for it
+define copy_congestion_reports
+	for report in $(1)/congestion*.rpt; do if test -f $$report; then cp $$report $(2)/; fi; done
+	test -f $(2)/congestion.rpt || grep -m1 -E '^Total +[0-9]+ +[0-9]+ ' $(2)/flow.log | grep -qE '/ +0$$'
+	test -f $(2)/congestion.rpt || : > $(2)/congestion.rpt
+endef
