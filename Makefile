@@ -91,10 +91,11 @@ GRT_HOOKS := flow/config.mk flow/route.mk
 $(STAMPS)/grt.sha: $(BUILD)/cts/balloch_dsf.def $(GRT_HOOKS)
 grt: $(BUILD)/grt/balloch_dsf.def
 $(BUILD)/grt/balloch_dsf.def: $(STAMPS)/grt.sha
-	mkdir -p $(@D)
+	rm -rf $(@D) && mkdir -p $(@D)
+	rm -f $(ORFS_WORK)/reports/asap7/balloch_dsf/base/congestion*.rpt
 	$(ORFS) do-5_1_grt > $(@D)/flow.log 2>&1 || (tail -30 $(@D)/flow.log; false)
 	grep -E '^(Total|tns|wns|worst slack)' $(@D)/flow.log | tail -5
-	cp $(ORFS_WORK)/reports/asap7/balloch_dsf/base/congestion.rpt $(@D)/congestion.rpt
+	$(call copy_congestion_reports,$(ORFS_WORK)/reports/asap7/balloch_dsf/base,$(@D))
 	$(call write_def,$(RESULTS)/5_1_grt.odb,$@)
 
 # detailed route, antenna repair and filler cells
@@ -352,6 +353,9 @@ CONGESTION_REPORT ?= $(BUILD)/grt/congestion.rpt
 overflow: $(BUILD)/grt/balloch_dsf.def
 	edges=$$(grep -c '^violation type' $(CONGESTION_REPORT)); \
 	  echo "global route: $${edges:-no report} gcell edges over capacity"; test "$$edges" = 0
+	for report in $(wildcard $(dir $(CONGESTION_REPORT))congestion_*.rpt); do \
+	  edges=$$(grep -c '^violation type' $$report); echo "$$(basename $$report): $$edges gcell edges over capacity"; \
+	  test "$$edges" = 0 || exit 1; done
 
 # hold and repair buffers of the routed design by mode, corner, clock tree and what they drive, with the counts judged
 .PHONY: buffers

@@ -60,6 +60,16 @@ foreach name [port_names $block {tm_* fab_clk}] {
 }
 set_io_pin_constraint -pin_names $north_ports -region top:10-$north_end
 
-# west edge, registers, scan and resets
-set west_ports [port_names $block {csr_* scan_* test_mode *_rst_n}]
-set_io_pin_constraint -pin_names $west_ports -region left:*
+# west edge, registers north of the staging regfile row, scan and resets south of it
+# Register port nets run east to the register slave and the table access; at the row's height they crossed the regfiles on
+# M6 and took the last of its tracks there (runs/grt-3.rst).
+set row_top 0
+set row_bottom $die_height
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeregfile_128x64"} {
+    set row_top [expr {max($row_top, double([[$inst getBBox] yMax]) / $dbu)}]
+    set row_bottom [expr {min($row_bottom, double([[$inst getBBox] yMin]) / $dbu)}]
+  }
+}
+set_io_pin_constraint -pin_names [lsearch -all -inline -not [port_names $block {csr_*}] csr_rst_n] -region left:[expr {$row_top + 4.0}]-[expr {$die_height - 1.0}]
+set_io_pin_constraint -pin_names [port_names $block {scan_* test_mode *_rst_n}] -region left:0-[expr {$row_bottom - 4.0}]
