@@ -1034,6 +1034,11 @@ from the core's south-west corner.
 The north-east lookup group reaches the north edge east of x = 100, so the
 north pins and the fab logic stay west of x = 95.
 
+No pin enters the west edge at the height of the staging regfile row, because
+a port net there crosses the regfiles on M6 on its way east (run record
+grt-3). The register pins stand above the row and the scan, test and reset
+pins below it.
+
 The staging channels carry only what serves the regfiles' pins. A soft
 placement blockage over each channel keeps global placement out of it,
 because segmentation logic placed there joins cells west of the row, and
@@ -1060,11 +1065,13 @@ Pins
    * - north
      - 364, x 20 to 95
      - ``fab_clk``, ``tm_*``
-   * - west
-     - 137
-     - ``csr_*``, ``csr_clk_out``, ``scan_clk``, ``scan_en``, ``scan_in``,
-       ``scan_out``, ``test_mode``, ``core_rst_n``, ``fab_rst_n``,
-       ``csr_rst_n``
+   * - west, from 4 um above the staging regfiles to the north corner
+     - 115
+     - ``csr_*`` but ``csr_rst_n``, with ``csr_clk_out``
+   * - west, from the south corner to 4 um below the staging regfiles
+     - 22
+     - ``scan_clk``, ``scan_en``, ``scan_in``, ``scan_out``, ``test_mode``,
+       ``core_rst_n``, ``fab_rst_n``, ``csr_rst_n``
 
 Return corridor
 ~~~~~~~~~~~~~~~

@@ -102,6 +102,12 @@ is that of ``make overflow`` (entries of the congestion report).
      - 10
      - 10
      - +25.3 ps
+   * - trial 10
+     - trial 7, register pins north of the regfile row, scan, test and
+       reset pins south of it
+     - 0
+     - 0
+     - +24.7 ps
 
 The soft blockage left about 200 cells in each channel (the regfiles' tie
 cells, the write data hold buffers and some repair buffers), against about
@@ -118,8 +124,15 @@ next.
 Trial 6 was also routed and passed through the ECO: 2 router violations
 before it, none after.
 
-The flow takes the changes of trial 7 (commit 05935e9). Its report lists
-six edges: five on M6 over the first staging regfile at y 54 to 60 um,
-which carry the same mix of nets as before (two ``csr_awaddr`` port nets
-among them), and one vertical edge at x 120 um. Route-13 is the build of
-that commit, and its record gives its own figure.
+Trial 7's report lists six edges: five on M6 over the first staging
+regfile at y 54 to 60 um, which carry the same mix of nets as before (two
+``csr_awaddr`` port nets among them), and one vertical edge at x 120 um.
+Its flow (commit 05935e9) was built as route-13, which matched the trial
+to the cell and routed with no violation; its whole sign-off was stopped
+after 20 minutes, once trial 10 had passed. Trial 10 keeps the ``csr_*``
+pins to the west edge above the regfile row and the scan, test and reset
+pins below it, so that no port net enters the die at the row's height, and
+global routing ended with no edge over capacity in its first pass and after
+each repair. The router then writes no congestion report, so the grt stage
+now reads the total of its first congestion table in that case (commits
+5cda07f and 80786aa). Route-14 is the build of commit 80786aa.
