@@ -258,7 +258,15 @@ set centre [midpoint [late_arrivals [fab_direct_sinks]]]
 set step 20.0
 set added 0
 lassign [centre_of $block [get_cells -of_objects [get_pins [lindex $direct_pins 0]]]] direct_x direct_y
-while {[llength $direct_pins] && $fab_target - $centre > $step / 2 && $added < 24} {
+
+# A step here is about 34 ps, and rounding to the nearest step left these registers the latest of fab_clk, 353 ps after
+# the pin once extracted against the 350 ps limit (route-14). No step may take them past the gated trees' latest register.
+set gated_latest 0.0
+foreach gated_net $::fab_gated_nets {
+  set gated_latest [expr {max($gated_latest, [tcl::mathfunc::max {*}[late_arrivals [tree_sinks $gated_net]]])}]
+}
+while {[llength $direct_pins] && $fab_target - $centre > $step / 2 && $added < 24 &&
+       [tcl::mathfunc::max {*}[late_arrivals [fab_direct_sinks]]] + $step <= $gated_latest} {
   insert_buffer -load_pins $direct_pins -buffer_cell BUFx4_ASAP7_75t_L \
     -location [list [expr {double($direct_x) / $dbu}] [expr {double($direct_y) / $dbu}]] -buffer_name clock_delay -net_name clock_delay
   set buffer [driver_of_net [get_nets -of_objects [get_pins [lindex $direct_pins 0]]]]
@@ -436,7 +444,10 @@ dict for {domain mux} $::root_muxes {
   set step 20.0
   set added 0
   set now [domain_mean $domain]
-  while {$latest + [dict get $offsets $domain] - $now > $step / 2 && $added < 24} {
+  # csr_clk_out carries the csr root in shift mode, and its hold is timed against the core leaves, so the csr root may
+  # end a step late but not short: 10 ps short, it missed that hold by 13 ps at SS (route-14)
+  set short [expr {$domain eq "csr" ? 0.0 : $step / 2}]
+  while {$latest + [dict get $offsets $domain] - $now > $short && $added < 24} {
     set before $now
     insert_buffer -load_pins [list $pin] -buffer_cell BUFx4_ASAP7_75t_L -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
       -buffer_name scan_delay -net_name scan_delay
@@ -444,6 +455,7 @@ dict for {domain mux} $::root_muxes {
     estimate_parasitics -placement
     set now [domain_mean $domain]
     set step [expr {max(5.0, $now - $before)}]
+    if {$domain ne "csr"} { set short [expr {$step / 2}] }
     incr added
   }
   puts [format "clock balance: scan_clk to the %s root, %d delay buffers, leaves %.1f ps against %.1f" $domain $added \
