@@ -80,14 +80,20 @@ proc pin_buffers {block report} {
   open_rows $block
   set touched $names
   foreach name $names {
-    foreach pin [get_pins -of_objects [get_nets $name] -filter "direction == input"] {
+    foreach pin [get_pins -of_objects [get_nets $name]] {
       set iterm [sta::sta_to_db_pin $pin]
       if {![[[$iterm getInst] getMaster] isBlock]} continue
       lassign [$iterm getAvgXY] found x y
       set box [[$iterm getInst] getBBox]
       set outward [expr {$x < ([$box xMin] + [$box xMax]) / 2 ? -2.0 : 2.0}]
-      set buffer [insert_buffer -load_pins [list [get_full_name $pin]] -buffer_cell BUFx2_ASAP7_75t_R \
-        -location [list [expr {double($x) / $dbu + $outward}] [expr {double($y) / $dbu}]] -buffer_name eco_pin -net_name eco_pin]
+      set location [list [expr {double($x) / $dbu + $outward}] [expr {double($y) / $dbu}]]
+      # a read data pin drives its whole net, so its buffer takes the net's loads (route-15 trial: rdata_out of a regfile)
+      if {[get_property $pin direction] eq "output"} {
+        set buffer [insert_buffer -net $name -buffer_cell BUFx2_ASAP7_75t_R -location $location -buffer_name eco_pin -net_name eco_pin]
+      } else {
+        set buffer [insert_buffer -load_pins [list [get_full_name $pin]] -buffer_cell BUFx2_ASAP7_75t_R -location $location \
+          -buffer_name eco_pin -net_name eco_pin]
+      }
       lappend touched [get_full_name [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]]
       puts "eco: [get_full_name $pin] gets buffer [get_full_name $buffer]"
     }
