@@ -7,7 +7,7 @@ functional clocks and a scan clock, and has one supply pair and 659 signal
 pins on its south, north and west edges. This manual gives what the chip
 needs to place, connect, time, power and test the block. The ports and their
 protocols are defined in the Balloch-DSF interface specification and the
-block's structure in the Balloch-DSF design plan. Figures marked route-12
+block's structure in the Balloch-DSF design plan. Figures marked route-15
 are those of that layout, the one of release 1.1, and the views of each
 build give them again.
 
@@ -53,9 +53,9 @@ for hold on every clock. The jitter of the chip's clocks at the block's pins
 must stay within them.
 
 Each clock has its own tree inside the block, and ``core_clk`` has a
-regionally gated trunk. On route-12 at SS the leaves see ``core_clk`` 279.8
-to 334.4 ps after its pin, ``fab_clk`` 284.4 to 320.2 ps after its pin and
-``csr_clk`` 372.0 to 383.8 ps after the ``core_clk`` pin (Balloch-DSF clock
+regionally gated trunk. On route-15 at SS the leaves see ``core_clk`` 291.8
+to 335.8 ps after its pin, ``fab_clk`` 308.7 to 337.5 ps after its pin and
+``csr_clk`` 341.7 to 349.9 ps after the ``core_clk`` pin (Balloch-DSF clock
 trunk and idle power report). The timing models carry these insertions in
 their arcs, so chip timing with the models accounts for them.
 
@@ -69,7 +69,7 @@ Forwarded register clock
 
 The register fabric must sample and drive every ``csr_*`` port on the rising
 edge of ``csr_clk_out``. The block tunes that edge at its pin to the mean
-arrival at its own ``csr_clk`` registers (7.5 ps off on route-12 at SS), so
+arrival at its own ``csr_clk`` registers (2.0 ps off on route-15 at SS), so
 the fabric and the block launch and capture on the same edge. ``csr_clk_out``
 keeps running through a reset of any one domain and stops only while all
 three resets are asserted together.
@@ -84,7 +84,7 @@ checked at the launching edge. Flat chip timing with the block's netlist,
 SPEF and functional SDC needs neither. ``make handoff`` prints the edge for
 each corner of the build.
 
-.. list-table:: ``csr_clk_out`` edge at the pin after the ``core_clk`` pin, route-12, with the 5% derates of the SDC
+.. list-table:: ``csr_clk_out`` edge at the pin after the ``core_clk`` pin, route-15, with the 5% derates of the SDC
    :header-rows: 1
    :widths: 20 40 40
 
@@ -92,14 +92,14 @@ each corner of the build.
      - Early (ps)
      - Late (ps)
    * - SS
-     - 327.3
-     - 378.8
+     - 293.9
+     - 340.1
    * - TT
-     - 245.7
-     - 283.1
+     - 219.2
+     - 252.9
    * - FF
-     - 199.3
-     - 229.2
+     - 176.8
+     - 203.8
 
 Resets
 ------
@@ -297,9 +297,13 @@ The abstract gives the exact pin positions of each build. The floorplan
 keeps the edges and layers below, with ``core_clk`` at the centre of the
 south edge, the ``phy_*`` pins within 30 to 70% of the width, and the
 ``tm_*`` pins and ``fab_clk`` between 10 um from the west corner and 4 um
-short of the lookup banks. Each pin is a 0.024 x 0.084 um shape at the edge.
+short of the lookup banks, with each return lane's 64 ``tm_read_data`` pins
+within the width of its own staging regfile. On the west edge the ``csr_*``
+pins stand from 4 um above the staging regfiles to the north corner, and the
+scan, test and reset pins below 4 um under them. Each pin is a 0.024 x
+0.084 um shape at the edge.
 
-.. list-table:: Pins, route-12
+.. list-table:: Pins, route-15
    :header-rows: 1
    :widths: 10 8 8 26 48
 
@@ -317,14 +321,19 @@ short of the lookup banks. Each pin is a 0.024 x 0.084 um shape at the edge.
      - M5
      - 364
      - x 10.0 to 121.3 um
-     - ``fab_clk`` (x 118.7 um), ``tm_*``
+     - ``fab_clk`` (x 121.3 um), ``tm_*`` (``tm_read_data`` x 46.7 to 97.4
+       um)
    * - west
      - M4
-     - 137
-     - y 0.7 to 199.1 um
-     - ``csr_*``, ``csr_clk_out``, ``scan_clk``, ``scan_en``, ``scan_in``,
-       ``scan_out``, ``test_mode``, ``core_rst_n``, ``fab_rst_n``,
-       ``csr_rst_n``
+     - 115
+     - y 85.2 to 197.5 um
+     - ``csr_*`` but ``csr_rst_n``, with ``csr_clk_out`` (y 159.7 um)
+   * - west
+     - M4
+     - 22
+     - y 2.3 to 43.5 um
+     - ``scan_clk``, ``scan_en``, ``scan_in``, ``scan_out``, ``test_mode``,
+       ``core_rst_n``, ``fab_rst_n``, ``csr_rst_n``
 
 The PHY adaptation layer should therefore stand south of the block, the
 traffic manager north and the register fabric and test logic west.
@@ -335,9 +344,11 @@ Power
 The block has one supply, ``VDD`` with ``VSS``, at the kit's 0.70 V (timed
 at 0.63 V at SS and 0.77 V at FF). Its supply pins are the block's M6 straps,
 which run east to west across the whole die, 0.288 um wide, in pairs that
-repeat every 4.32 um. The ``VSS`` straps are centred at y = 3.24 um plus
-multiples of 4.32 um (46 straps) and the ``VDD`` straps 0.48 um above them
-(45 straps). Every strap ends on both the west and the east edge. With the
+repeat every 8.64 um. The ``VSS`` straps are centred at y = 3.24 um plus
+multiples of 8.64 um (23 straps) and the ``VDD`` straps 0.48 um above them
+(23 straps). Each of these ends on both the west and the east edge. Three
+short pieces of each net near the north edge, east of x = 123.9 um, are part
+of the supply pins as well. With the
 abstract blocking M1 to M7 over the die, the chip grid reaches the straps at
 those two edges, with M6 straps of its own at the same heights.
 
@@ -371,7 +382,7 @@ inverting output, so a chain with an odd number of flops returns its data
 inverted. The stitching lines of the placement log give the length, trees
 and end flops of each chain.
 
-.. list-table:: Chains, route-12
+.. list-table:: Chains, route-15
    :header-rows: 1
    :widths: 14 46 20 20
 
