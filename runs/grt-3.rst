@@ -135,4 +135,6 @@ pins below it, so that no port net enters the die at the row's height, and
 global routing ended with no edge over capacity in its first pass and after
 each repair. The router then writes no congestion report, so the grt stage
 now reads the total of its first congestion table in that case (commits
-5cda07f and 80786aa). Route-14 is the build of commit 80786aa.
+5cda07f and 80786aa). That step was run once on a copy of trial 10's log
+with the table's total changed from 0 to 3, and failed. Route-14 is the
+build of commit 80786aa.
