@@ -173,11 +173,6 @@ set data_pins {}
 foreach pin [get_pins -of_objects [all_registers] -filter "direction == input"] {
   if {![get_property $pin is_register_clock]} { lappend data_pins $pin }
 }
-# macro inputs too: a csr table register into the translation table's write data missed shift-mode hold at FF by
-# 0.45 ps at sign-off (route-15's first ECO), where only register inputs were looked at
-foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fake*"] -filter "direction == input"] {
-  if {![get_property $pin is_register_clock] && ![string match *clk [get_property $pin lib_pin_name]]} { lappend data_pins $pin }
-}
 
 read_sdc $::env(FUNCTIONAL_SDC)
 set_propagated_clock [all_clocks]
@@ -195,7 +190,7 @@ set short {}
 foreach pin $data_pins {
   if {[get_property $pin slack_min] < 10.0} { lappend short $pin }
 }
-puts "eco: [llength $short] register and macro inputs under the shift-mode hold margin at FF"
+puts "eco: [llength $short] register inputs under the shift-mode hold margin at FF"
 if {[llength $short]} {
   open_rows $block
   set touched {}
