@@ -186,14 +186,18 @@ set_propagated_clock [all_clocks]
 # the functional constraints' hold exception on the reset pins would still hide their removal checks
 unset_path_exceptions -hold -from [get_ports {core_rst_n fab_rst_n csr_rst_n}]
 set_false_path -hold -to [get_ports csr_clk_out]
-set short {}
-foreach pin $data_pins {
-  if {[get_property $pin slack_min] < 10.0} { lappend short $pin }
-}
-puts "eco: [llength $short] register inputs under the shift-mode hold margin at FF"
-if {[llength $short]} {
-  open_rows $block
-  set touched {}
+# A round's buffers unload the nets they sit on, which then come faster to the inputs that share them (route-15: the
+# lookup banks' wd_in[23] took buffers and the translation table's wd_in[23] on the same net fell to -0.45 ps at
+# sign-off), so the inputs are looked at again after each round.
+set touched {}
+open_rows $block
+for {set round 1} {$round <= 3} {incr round} {
+  set short {}
+  foreach pin $data_pins {
+    if {[get_property $pin slack_min] < 10.0} { lappend short $pin }
+  }
+  puts "eco: hold round $round, [llength $short] register inputs under the shift-mode hold margin at FF"
+  set added_in_round 0
   foreach pin $short {
     set name [get_full_name $pin]
     set before [get_property $pin slack_min]
@@ -207,10 +211,15 @@ if {[llength $short]} {
       lappend touched [get_full_name [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]]
       incr added
     }
+    dict set setup_slack $name [expr {$setup - 25.0 * $added}]
+    incr added_in_round $added
     puts [format "eco: %s, %d hold buffers, slack %.1f to %.1f ps, setup slack %.1f ps before" $name $added $before \
       [get_property [get_pins $name] slack_min] $setup]
   }
-  close_rows
+  if {!$added_in_round} break
+}
+close_rows
+if {[llength $touched]} {
   set report [file rootname $::env(ECO_DRC_REPORT)]_hold.rpt
   route_again $block [lsort -unique $touched] $report
   filler_placement $::fillers
