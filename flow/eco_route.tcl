@@ -181,23 +181,29 @@ foreach pin $data_pins {
   dict set setup_slack [get_full_name $pin] [get_property $pin slack_max]
 }
 
-read_sdc $::env(SHIFT_SDC)
-set_propagated_clock [all_clocks]
-# the functional constraints' hold exception on the reset pins would still hide their removal checks
-unset_path_exceptions -hold -from [get_ports {core_rst_n fab_rst_n csr_rst_n}]
-set_false_path -hold -to [get_ports csr_clk_out]
-# A round's buffers unload the nets they sit on, which then come faster to the inputs that share them (route-15: the
-# lookup banks' wd_in[23] took buffers and the translation table's wd_in[23] on the same net fell to -0.45 ps at
-# sign-off), so the inputs are looked at again after each round.
-set touched {}
-open_rows $block
-for {set round 1} {$round <= 3} {incr round} {
+# A round's buffers unload the nets they sit on, which then come faster to the inputs that share them. The wires of
+# those nets are only known once routed again (route-15: the lookup banks' wd_in[23] took buffers, and the translation
+# table's wd_in[23] on the same net fell to -0.45 ps at sign-off, where this stage still read 10 ps or more), so each
+# pass routes its buffers, extracts again and looks at every input once more, up to three passes.
+for {set pass 1} {$pass <= 3} {incr pass} {
+  if {$pass > 1} {
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    set spef [file rootname $::env(ECO_DRC_REPORT)]_$pass.spef
+    write_spef $spef
+    read_spef $spef
+  }
+  read_sdc $::env(SHIFT_SDC)
+  set_propagated_clock [all_clocks]
+  # the functional constraints' hold exception on the reset pins would still hide their removal checks
+  unset_path_exceptions -hold -from [get_ports {core_rst_n fab_rst_n csr_rst_n}]
+  set_false_path -hold -to [get_ports csr_clk_out]
   set short {}
   foreach pin $data_pins {
     if {[get_property $pin slack_min] < 10.0} { lappend short $pin }
   }
-  puts "eco: hold round $round, [llength $short] register inputs under the shift-mode hold margin at FF"
-  set added_in_round 0
+  puts "eco: hold pass $pass, [llength $short] register inputs under the shift-mode hold margin at FF"
+  set touched {}
+  open_rows $block
   foreach pin $short {
     set name [get_full_name $pin]
     set before [get_property $pin slack_min]
@@ -212,15 +218,12 @@ for {set round 1} {$round <= 3} {incr round} {
       incr added
     }
     dict set setup_slack $name [expr {$setup - 25.0 * $added}]
-    incr added_in_round $added
     puts [format "eco: %s, %d hold buffers, slack %.1f to %.1f ps, setup slack %.1f ps before" $name $added $before \
       [get_property [get_pins $name] slack_min] $setup]
   }
-  if {!$added_in_round} break
-}
-close_rows
-if {[llength $touched]} {
-  set report [file rootname $::env(ECO_DRC_REPORT)]_hold.rpt
+  close_rows
+  if {[llength $touched] == [llength $short]} break
+  set report [file rootname $::env(ECO_DRC_REPORT)]_hold_$pass.rpt
   route_again $block [lsort -unique $touched] $report
   filler_placement $::fillers
   set report [drc_rounds $block $report hold]
