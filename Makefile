@@ -216,6 +216,11 @@ check-cases: $(BUILD)/place/balloch_dsf.def $(BUILD)/cts/balloch_dsf.def
 	$(call run_floorplan_check,$(BUILD)/floorplan/balloch_dsf.def,$(BUILD)/cases/bypassed_latch.def,flow/config.mk,$(BUILD)/cases/bypassed_latch.txt) \
 	  > /dev/null; status=$$?; grep -m1 'without a lockup latch' $(BUILD)/cases/bypassed_latch.txt; \
 	  test $$status -ne 0 && grep -q 'without a lockup latch' $(BUILD)/cases/bypassed_latch.txt
+	PLACED_ODB=$(RESULTS)/3_6_place_repair_timing.odb BAD_DEF=$(BUILD)/cases/first_stage_latch.def \
+	  $(call run_layout_script,$(CASES)/check_floorplan/first_stage_latch.tcl) > $(BUILD)/cases/first_stage_latch.log 2>&1
+	$(call run_floorplan_check,$(BUILD)/floorplan/balloch_dsf.def,$(BUILD)/cases/first_stage_latch.def,flow/config.mk,$(BUILD)/cases/first_stage_latch.txt) \
+	  > /dev/null; status=$$?; grep -m1 'drives the latch' $(BUILD)/cases/first_stage_latch.txt; \
+	  test $$status -ne 0 && grep -q 'drives the latch' $(BUILD)/cases/first_stage_latch.txt
 	LIB_FILES='$(SLOW_LIBS)' PLACED_ODB=$(RESULTS)/3_6_place_repair_timing.odb SDC_FILE=$(CASES)/place_checks/bad.sdc \
 	  $(call run_layout_script,$(CASES)/place_checks/load.tcl) > $(BUILD)/cases/logs/2_1_floorplan.log 2>&1
 	LIB_FILES='$(SLOW_LIBS)' PLACED_ODB=$(RESULTS)/3_6_place_repair_timing.odb SDC_FILE=$(CASES)/place_checks/bad.sdc \

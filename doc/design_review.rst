@@ -406,7 +406,7 @@ that test or run exists and passes.
      - The stitching moves a first stage away from a tree's end as from a
        chain's end, and the check fails a latch after a first stage.
      - floorplan and scan check
-     - open: the stitching rule is in the flow (3c2832b) and the check's rule passed in CI at e3f2c5d; no latch of route-10 followed a first stage either, so neither rule has yet been seen to act
+     - check's rule closed: ``make check-cases`` renames the flop ahead of one lockup latch as a first stage (tests/cases/check_floorplan/first_stage_latch.tcl) and the check fails on it (chain 6, run on route-16's placement); stitching rule open: it is in the flow (3c2832b), but no chain of route-10 to route-16 put a latch after a first stage, so it has not been seen to act
    * - U10
      - ``csr_clk`` against ``core_clk``: a ``csr_clk`` latch opens at a
        ``core_clk`` rising edge and gives no half period.
