@@ -28,3 +28,10 @@ route-11,6e40fbf,global route (stopped),-177.3 at clock tree,-22990.2 at clock t
 route-12,b0c164a,routed and ECO,+22.6,0,+8.3,42 gcell edges over capacity,0,150030,21546.5,244.404 x 195.480,chains tree by tree with 18 lockup latches; 8272 hold buffers (1662 on scan links); 8360 repair buffers; trunk report every target met; idle power 8.81%
 signoff-8,b0c164a,whole sign-off,+22.6,0,+8.3,42 gcell edges over capacity,0,150030,21546.5,244.404 x 195.480,layout of route-12; SIGNOFF OPEN (27 passed; open: goals bench_idle_gbps 1.82); cell_area_um2 and power_mw goals pass; own checks pass but overflow
 signoff-9,b0c164a,release sign-off,+22.6,0,+8.3,42 gcell edges over capacity,0,150030,21546.5,244.404 x 195.480,layout of route-12 with --release; SIGNOFF FAIL (28 passed; failed: goals bench_idle_gbps 1.82, pending)
+route-13,05935e9,routed (sign-off stopped),not judged,not judged,not judged,6 gcell edges over capacity,0,not counted,not measured,244.404 x 195.480,grt-3 trial 7's flow; soft blockages over the staging channels; lane pins above their regfiles; M6 straps every 8.64 um; sign-off stopped after 20 minutes once trial 10 had passed
+route-14,80786aa,routed and ECO,not judged,not judged,not judged,0,0,not counted,not measured,244.404 x 195.480,grt-3 trial 10's floorplan and pins; 7267 hold buffers (1516 on scan links); trunk report MISS fab_clk leaf 353.0 ps against 350
+signoff-10,80786aa,whole sign-off (stopped),not judged,not judged,-13.4 shift output hold at SS,0,0,not counted,not measured,244.404 x 195.480,layout of route-14 with --record; stopped after 21 minutes on slack FAIL scan_clk to csr_clk_out output hold in shift mode at SS/TT/FF
+route-15,4326be8,routed and ECO,not judged,not judged,not judged,0,0,142258,not measured,244.404 x 195.480,clock balancing of 8431bfe; 7185 hold buffers (1507 on scan links); 8207 repair buffers; own checks all pass; built from route-14's placement in a work tree
+signoff-11,4326be8,release sign-off (stopped),not judged,not judged,-0.45 shift hold at FF,0,0,142258,not measured,244.404 x 195.480,layout of route-15 with --release; stopped after 21 minutes on slack FAIL hold/shift/FF at the translation table's wd_in[23]
+route-16,2205af2,routed and ECO,see signoff-13,see signoff-13,see signoff-13,0,0,142263,see signoff-13,244.404 x 195.480,flow of d42ff3e from an empty build folder; ECO hold in 3 passes (106 buffers); 7190 hold buffers (1507 on scan links); 8207 repair buffers; own checks all pass
+signoff-12,2205af2,release sign-off (killed),not judged,not judged,not judged,0,0,142263,not measured,244.404 x 195.480,layout of route-16 with --release; killed by the kernel for want of memory after 12 minutes with a CI rehearsal and the own checks beside it; 8 checks had passed
