@@ -7,7 +7,7 @@ functional clocks and a scan clock, and has one supply pair and 659 signal
 pins on its south, north and west edges. This manual gives what the chip
 needs to place, connect, time, power and test the block. The ports and their
 protocols are defined in the Balloch-DSF interface specification and the
-block's structure in the Balloch-DSF design plan. Figures marked route-15
+block's structure in the Balloch-DSF design plan. Figures marked route-16
 are those of that layout, the one of release 1.1, and the views of each
 build give them again.
 
@@ -53,7 +53,7 @@ for hold on every clock. The jitter of the chip's clocks at the block's pins
 must stay within them.
 
 Each clock has its own tree inside the block, and ``core_clk`` has a
-regionally gated trunk. On route-15 at SS the leaves see ``core_clk`` 291.8
+regionally gated trunk. On route-16 at SS the leaves see ``core_clk`` 292.2
 to 335.8 ps after its pin, ``fab_clk`` 308.7 to 337.5 ps after its pin and
 ``csr_clk`` 341.7 to 349.9 ps after the ``core_clk`` pin (Balloch-DSF clock
 trunk and idle power report). The timing models carry these insertions in
@@ -69,7 +69,7 @@ Forwarded register clock
 
 The register fabric must sample and drive every ``csr_*`` port on the rising
 edge of ``csr_clk_out``. The block tunes that edge at its pin to the mean
-arrival at its own ``csr_clk`` registers (2.0 ps off on route-15 at SS), so
+arrival at its own ``csr_clk`` registers (2.0 ps off on route-16 at SS), so
 the fabric and the block launch and capture on the same edge. ``csr_clk_out``
 keeps running through a reset of any one domain and stops only while all
 three resets are asserted together.
@@ -84,7 +84,7 @@ checked at the launching edge. Flat chip timing with the block's netlist,
 SPEF and functional SDC needs neither. ``make handoff`` prints the edge for
 each corner of the build.
 
-.. list-table:: ``csr_clk_out`` edge at the pin after the ``core_clk`` pin, route-15, with the 5% derates of the SDC
+.. list-table:: ``csr_clk_out`` edge at the pin after the ``core_clk`` pin, route-16, with the 5% derates of the SDC
    :header-rows: 1
    :widths: 20 40 40
 
@@ -303,7 +303,7 @@ pins stand from 4 um above the staging regfiles to the north corner, and the
 scan, test and reset pins below 4 um under them. Each pin is a 0.024 x
 0.084 um shape at the edge.
 
-.. list-table:: Pins, route-15
+.. list-table:: Pins, route-16
    :header-rows: 1
    :widths: 10 8 8 26 48
 
@@ -382,7 +382,7 @@ inverting output, so a chain with an odd number of flops returns its data
 inverted. The stitching lines of the placement log give the length, trees
 and end flops of each chain.
 
-.. list-table:: Chains, route-15
+.. list-table:: Chains, route-16
    :header-rows: 1
    :widths: 14 46 20 20
 
