@@ -354,7 +354,7 @@ that test or run exists and passes.
      - low
      - Setup figure restated (about 330 ps for ``core_clk``).
      - sign-off slack, both modes at SS, TT and FF
-     - closed: signoff-8 on route-12, slack 45 of 45 items in both modes at SS, TT and FF
+     - closed: signoff-13 on route-16, slack 45 of 45 items in both modes at SS, TT and FF
    * - U4
      - A ``csr_clk`` divider in a chain would sit on no leaf tree, about
        200 ps from its neighbours.
@@ -373,7 +373,7 @@ that test or run exists and passes.
        functional offset; the 80 ps skew limit is one of the functional
        clocks.
      - sign-off slack and clocks in shift mode at SS and FF
-     - closed: signoff-8 on route-12, shift-mode slack and clocks pass at SS, TT and FF
+     - closed: signoff-13 on route-16, shift-mode slack and clocks pass at SS, TT and FF
    * - U6
      - Chain through the eight descriptor FIFO entry trees: each latch is
        clocked from its launching entry's gate; with that gate off the
@@ -381,7 +381,7 @@ that test or run exists and passes.
      - low
      - No change; the stopped-gate case is stated.
      - sign-off slack, functional mode at SS and FF
-     - closed: signoff-8 on route-12, functional slack passes at SS, TT and FF
+     - closed: signoff-13 on route-16, functional slack passes at SS, TT and FF
    * - U7
      - Chain ends: the plan gave no scan port delays, widths or port skew
        for ``scan_clk``.
@@ -390,7 +390,7 @@ that test or run exists and passes.
        the mean ``scan_clk`` arrival, port registers within 5% of the period;
        no latch before ``scan_out``.
      - sign-off slack (shift-mode ports) and clocks (port skew)
-     - closed: signoff-8 on route-12, shift-mode port slack and port skew pass
+     - closed: signoff-13 on route-16, shift-mode port slack and port skew pass
    * - U8
      - The 800 ps crossing bound was not defined in the plan, and the two
        links between domains are crossings unless ``scan_en`` is held low.
@@ -398,7 +398,7 @@ that test or run exists and passes.
      - Stated, with the hold of ``scan_en`` and ``test_mode`` at 0 in the
        crossing and equivalence checks.
      - sign-off crossings, equiv and rtl; equivalence in CI
-     - closed: signoff-8 on route-12, crossings, equiv and rtl pass with the 18 latches in the netlist
+     - closed: signoff-13 on route-16, crossings, equiv and rtl pass with the 18 latches in the netlist
    * - U9
      - A synchronizer's first stage at the end of a tree would drive a
        lockup latch, a load that the crossing check counts.

@@ -353,12 +353,12 @@ abstract blocking M1 to M7 over the die, the chip grid reaches the straps at
 those two edges, with M6 straps of its own at the same heights.
 
 The block's own static IR drop is limited to 2.5% of the supply on each rail
-(design plan, Routing and power). Sign-off measured 0.83% on ``VDD`` and
-0.77% on ``VSS`` (run record signoff-8), with every M6 pin shape held at the
+(design plan, Routing and power). Sign-off measured 0.65% (4.5 mV) on the
+worse rail (run record signoff-13), with every M6 pin shape held at the
 ideal supply and the macros at their estimated power. The drop of the chip's
 grid up to the block's edges, and along the M6 straps from where the chip
 feeds them, adds to these figures, and the chip must keep the sum within its
-own budget. The power figure of the same sign-off is 103.5 mW at TT on the
+own budget. The power figure of the same sign-off is 103.8 mW at TT on the
 workload run, of which the macros' share is an estimate.
 
 Scan

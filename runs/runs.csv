@@ -33,5 +33,6 @@ route-14,80786aa,routed and ECO,not judged,not judged,not judged,0,0,not counted
 signoff-10,80786aa,whole sign-off (stopped),not judged,not judged,-13.4 shift output hold at SS,0,0,not counted,not measured,244.404 x 195.480,layout of route-14 with --record; stopped after 21 minutes on slack FAIL scan_clk to csr_clk_out output hold in shift mode at SS/TT/FF
 route-15,4326be8,routed and ECO,not judged,not judged,not judged,0,0,142258,not measured,244.404 x 195.480,clock balancing of 8431bfe; 7185 hold buffers (1507 on scan links); 8207 repair buffers; own checks all pass; built from route-14's placement in a work tree
 signoff-11,4326be8,release sign-off (stopped),not judged,not judged,-0.45 shift hold at FF,0,0,142258,not measured,244.404 x 195.480,layout of route-15 with --release; stopped after 21 minutes on slack FAIL hold/shift/FF at the translation table's wd_in[23]
-route-16,2205af2,routed and ECO,see signoff-13,see signoff-13,see signoff-13,0,0,142263,see signoff-13,244.404 x 195.480,flow of d42ff3e from an empty build folder; ECO hold in 3 passes (106 buffers); 7190 hold buffers (1507 on scan links); 8207 repair buffers; own checks all pass
+route-16,2205af2,routed and ECO,+22.6,0,+4.4 (shift FF),0,0,142263,21534.5,244.404 x 195.480,flow of d42ff3e from an empty build folder; ECO hold in 3 passes (106 buffers); 7190 hold buffers (1507 on scan links); 8207 repair buffers; own checks all pass
 signoff-12,2205af2,release sign-off (killed),not judged,not judged,not judged,0,0,142263,not measured,244.404 x 195.480,layout of route-16 with --release; killed by the kernel for want of memory after 12 minutes with a CI rehearsal and the own checks beside it; 8 checks had passed
+signoff-13,2205af2,release sign-off,+22.6,0,+4.4 (shift FF),0,0,142263,21534.5,244.404 x 195.480,layout of route-16 with --release; SIGNOFF FAIL (28 passed; failed: goals bench_idle_gbps 1.82, pending); record check passes; power 103.76 mW; IR 0.65%; release 1.1

@@ -12,51 +12,52 @@ port are sent from a result queue.
 
 ![Floorplan of balloch_dsf by clock region](doc/images/balloch_dsf_regions.png)
 
-The picture is the routed layout of run route-12 (commit b0c164a), drawn by
-`make picture-regions`: macros named, registers coloured by clock region
-(the ungated core_clk branch in red), pins at the die edge, no wires. The
-translation table stands on the east edge, the lookup banks north-east, the
-fragment-state RAMs south-east and the staging register files in the centre.
+The picture is the routed layout of run route-16 (commit 2205af2, flow of
+d42ff3e), drawn by `make picture-regions`: macros named, registers coloured
+by clock region (the ungated core_clk branch in red), pins at the die edge,
+no wires. The translation table stands on the east edge, the lookup banks
+north-east, the fragment-state RAMs south-east and the staging register
+files in the centre.
 
 ## Targets and results
 
-The figures below come from run route-12, built by `make final` with 8
-threads from commit b0c164a (RTL of 19a4cd2, unchanged since release 1.0),
-from its whole sign-off run signoff-8 (`--record`, figures in
-runs/signoff.csv and runs/signoff-8.rst), and from the project's checks
-that `make signoff` runs, run on the same layout (runs/route-12.rst),
-unless the run column says otherwise. Route-12 was built in the working
-checkout's cache folder, not in a fresh clone.
+The figures below come from run route-16, built by `make final` with 4
+threads from commit 2205af2 (flow of d42ff3e, RTL of 19a4cd2, unchanged
+since release 1.0) in an empty build folder (runs/route-16.rst), from its
+whole sign-off run signoff-13 (`--release`, runs/signoff-13.rst), and from
+the project's checks that `make signoff` runs, run on the same layout,
+unless the run column says otherwise. Route-16 was built in the working
+checkout's build folder, not in a fresh clone.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Delivered rate (`bench_out_gbps`) | at least 159.25 Gb/s | 159.25 Gb/s | signoff-8 bench |
-| Payload rate, every port backlogged (`bench_payload_gbps`) | none; about 155.78 Gb/s left by headers and padding (design plan) | 154.21 Gb/s | signoff-8 bench |
-| Idle XGEM frames in the workload window (`bench_idle_gbps`) | at most 1.6 Gb/s | 1.82 Gb/s, **miss** (1.37 to 4.16 over seeds 1 to 8 on release 1.0) | signoff-8 bench; queue-1 |
-| Setup, func, SS / TT / FF | slack at least 0 | +22.6 / +146.9 / +202.1 ps | signoff-8 |
-| Hold, func, SS / TT / FF | slack at least 0 | +24.1 / +16.3 / +8.3 ps | signoff-8 |
-| Setup, shift, SS / TT / FF | slack at least 0 | +220.7 / +288.3 / +321.1 (worst item: `csr_clk_out`, which carries the clock as data in shift mode) ps | signoff-8 |
-| Hold, shift, SS / TT / FF | slack at least 0 | +19.2 / +14.3 / +8.3 ps | signoff-8 |
-| Port registers' clock arrival, fab_clk at SS | within 62.5 ps of the mean | 21.1 ps (core_clk 10.6 of 40.2, csr_clk 9.9 of 80.4) | signoff-8 |
-| Gate output insertion | at most 120 ps | 68.8 to 70.9 ps | route-12, trunk report |
-| Leaf insertion, core / fab / csr | at most 350 / 350 / 420 ps | 334.4 / 320.2 / 383.8 ps | route-12, trunk report |
-| Skew, core / fab / csr | at most 80 ps | 54.6 / 35.8 / 11.8 ps | route-12, trunk report |
-| `csr_clk_out` offset | at most 30 ps | 7.5 ps | route-12, trunk report |
-| core_clk flops behind a regional gate | at least 85% | 96.8% | route-12, trunk report |
-| Idle power at TT, standard cells | at most 15% of full load | 8.81% | route-12, extracted |
-| Power at TT, workload run, macros estimated (`power_mw`) | at most 103.8 mW (release 1.0) | 103.5 mW | signoff-8 goals |
-| Standard cell area (`cell_area_um2`) | at most 21,700 um2 | 21,546.5 um2 (22,420.8 on release 1.0) | signoff-8 goals |
-| Hold buffers, all / on scan links | at most 8,500 / 2,500 | 8,272 / 1,662 (17,789 / 11,159 on release 1.0) | route-12, `make buffers` |
-| Global routing | no gcell edge over capacity | 42 edges, **miss** (24 on release 1.0) | route-12, `make overflow` |
-| SLVT share of cells | at most 32% | 12.11% | route-12 |
-| Static IR drop, VDD / VSS | at most 2.5% | 0.83% / 0.77% | signoff-8 |
-| DRC, LVS, routing | clean | pass (the kit has no antenna rules) | signoff-8 |
-| Mutants caught, all / control | at least 85% / 70% | 26 of 30 / 16 of 20 | signoff-8 |
-| Line and branch coverage | 100% of the points counted | pass (6 points left out with reasons) | signoff-8 |
-| Scan shift, 8 chains of at most 3,371 flops, 18 lockup latches, routed netlist | every chain | pass | route-12 |
+| Delivered rate (`bench_out_gbps`) | at least 159.25 Gb/s | 159.25 Gb/s | signoff-13 bench |
+| Payload rate, every port backlogged (`bench_payload_gbps`) | none; about 155.78 Gb/s left by headers and padding (design plan) | 154.21 Gb/s | signoff-13 bench |
+| Idle XGEM frames in the workload window (`bench_idle_gbps`) | at most 1.6 Gb/s | 1.82 Gb/s, **miss** (1.37 to 4.16 over seeds 1 to 8 on release 1.0) | signoff-13 bench; queue-1 |
+| Setup, func, SS / TT / FF | slack at least 0 | +22.6 / +149.1 / +204.2 ps | signoff-13 |
+| Hold, func, SS / TT / FF | slack at least 0 | +23.8 / +16.5 / +8.8 ps | signoff-13 |
+| Setup, shift, SS / TT / FF | slack at least 0 | +304.0 / +351.7 / +373.3 ps | signoff-13 |
+| Hold, shift, SS / TT / FF | slack at least 0 | +7.2 / +6.7 / +4.4 ps | signoff-13 |
+| Port registers' clock arrival, fab_clk at SS | within 62.5 ps of the mean | 21.0 ps (worst port group) | signoff-13 |
+| Gate output insertion | at most 120 ps | 69.1 to 71.8 ps | route-16, trunk report |
+| Leaf insertion, core / fab / csr | at most 350 / 350 / 420 ps | 335.8 / 337.5 / 349.9 ps | route-16, trunk report |
+| Skew, core / fab / csr | at most 80 ps | 43.6 / 28.7 / 8.2 ps | route-16, trunk report |
+| `csr_clk_out` offset | at most 30 ps | 2.0 ps | route-16, trunk report |
+| core_clk flops behind a regional gate | at least 85% | 96.8% | route-16, trunk report |
+| Idle power at TT, standard cells | at most 15% of full load | 8.93% | route-16, extracted |
+| Power at TT, workload run, macros estimated (`power_mw`) | at most 103.8 mW (release 1.0) | 103.76 mW | signoff-13 goals |
+| Standard cell area (`cell_area_um2`) | at most 21,700 um2 | 21,534.5 um2 (22,420.8 on release 1.0) | signoff-13 goals |
+| Hold buffers, all / on scan links | at most 8,500 / 2,500 | 7,190 / 1,507 (17,789 / 11,159 on release 1.0) | route-16, `make buffers` |
+| Global routing | no gcell edge over capacity | 0 edges (24 on release 1.0) | route-16, `make overflow` |
+| SLVT share of cells | at most 32% | 12.81% | route-16 |
+| Static IR drop, VDD / VSS | at most 2.5% | 0.65% (4.5 mV), worse rail | signoff-13 |
+| DRC, LVS, routing | clean | pass (the kit has no antenna rules) | signoff-13 |
+| Mutants caught, all / control | at least 85% / 70% | 26 of 30 / 16 of 20 | signoff-13 |
+| Line and branch coverage | 100% of the points counted | pass (100% of lines and branches counted) | signoff-13 |
+| Scan shift, 8 chains of at most 3,371 flops, 18 lockup latches, routed netlist | every chain | pass | route-16 |
 | CI (`.ci/run`, fresh clone, empty HOME) | within 20 minutes with nothing else running | 14 min 42 s, 7 passed, nothing else running (bench 755 s beside placement 230 s, then the early sign-off 652 s) | CI rehearsal at 909f764 |
-| Die area (`die_area_um2`) | 49,690 to 49,700 um2 | 49,695.1 um2 (248.724 x 199.800 um) | signoff-8 |
-| Cells (estimate 50,000) | none | 124,143 synthesized, 150,030 placed other than fill | route-12 |
+| Die area (`die_area_um2`) | 49,690 to 49,700 um2 | 49,695.1 um2 (248.724 x 199.800 um) | signoff-13 |
+| Cells (estimate 50,000) | none | 124,143 synthesized, 142,263 placed other than fill, decap and taps | route-16 |
 
 `COUNTERS_PER_PORT` is 2, the value in its range of 2 to 6 that comes
 nearest the cell estimate; no value reaches it. At 4 the design had 83,089
@@ -64,49 +65,53 @@ synthesized and 88,369 placed cells (run place-1).
 
 ## Closed and open
 
-**Not signed off.** The whole sign-off of route-12 (signoff-8) ends in
-SIGNOFF OPEN: 27 checks pass, 6 have nothing to judge, and one item is
-open, the locked goal `bench_idle_gbps`, listed in `signoff/pending` with
-its best figure and cause. Under the release bars (`--release`, run
-signoff-9) the same layout ends in SIGNOFF FAIL, 28 passed and the goals
-check failed on that item alone. Only SIGNOFF PASS is signed off, so release
-1.1 is the best routed layout, handed over as not signed off
-(`doc/release-1.1.rst`).
+**Not signed off.** The release sign-off of route-16 (signoff-13,
+`--release`) ends in SIGNOFF FAIL: 28 checks pass, the record check among
+them (every figure within its tolerance of runs/signoff.csv, which holds
+route-12's), 5 have nothing to judge, and the goals check fails on one
+item, the locked goal `bench_idle_gbps`, listed in `signoff/pending` with
+its best figure and cause since release 1.0. Only SIGNOFF PASS is signed
+off, so release 1.1 is the best routed layout, handed over as not signed
+off (`doc/release-1.1.rst`).
 
 Closed in release 1.1:
 
 - Hold buffers: the scan chains are stitched tree by tree, with lockup
   latches at the 18 crossings between leaf clock trees, so no scan link
-  between trees needs a hold buffer; 8,272 hold buffers remain, 1,662 on
-  scan links (runs/buffers-1.rst, runs/route-12.rst). The plan's scan
+  between trees needs a hold buffer; 7,190 hold buffers remain, 1,507 on
+  scan links (runs/buffers-1.rst, runs/route-16.rst). The plan's scan
   section was reviewed before the flow changed (doc/design_review.rst, rows
   U1 to U10).
 - Repair buffers: global placement keeps none of its own repairs, which
-  took 8,354 of release 1.0's 11,279 repair buffers; 8,360 remain.
+  took 8,354 of release 1.0's 11,279 repair buffers; 8,207 remain.
+- Global routing ends with no gcell edge over capacity: soft blockages over
+  the staging channels, each return lane's pins above its regfile, M6
+  straps every 8.64 um, placement aimed at 0.8 of routing capacity, and no
+  port net entering the die at the regfile row's height (runs/grt-3.rst).
 - Standard cell area and workload power, both under their goals.
-- Every check that passed on release 1.0 passes again, and every own check
-  but the global route overflow.
+- Every check that passed on release 1.0 passes again, and every own check.
 
 Open:
 
-- Global routing leaves 42 gcell edges over capacity, almost all on M6 at
-  the staging regfiles (route-9: 24). Three floorplan changes made it worse
-  (runs/grt-2.rst); the east-west traffic across the regfile row, where only
-  M6 crosses, has no room yet. The detailed router and the ECO end with no
-  violation.
 - Idle XGEM frames: 1.82 Gb/s against at most 1.6, the pending goal of
   release 1.0 (signoff/pending, runs/queue-1.rst).
-- `core_clk` into `csr_clk`: about 1,240 hold buffers stand on these paths
-  because the `csr_clk` leaves come about 63 ps after the `core_clk` leaves,
-  mostly from the divider's path ahead of the tree (route-9: the divider's
-  output at 174 ps against 69 to 75 ps at the gate outputs); a faster
-  `csr_clk` tree or an earlier divider would remove them (runs/route-12.rst,
-  runs/buffers-1.rst cause 3).
+- `core_clk` into `csr_clk`: about 1,240 hold buffers stood on these paths
+  on route-12 (not counted again since) because the `csr_clk` leaves come
+  after the `core_clk` leaves,
+  mostly from the divider's path ahead of the tree; a faster `csr_clk` tree
+  or an earlier divider would remove them (runs/route-12.rst,
+  runs/buffers-1.rst cause 3). Not acted on in this release.
+- Macro pins carry 1,088 hold buffers (route-12: 674), 285 of them needed
+  by no mode and corner on the final extraction; why the regfile write pins
+  need more than on route-12 was not analysed.
 - Mutants 3 and 96 have no test; the testbench was locked for this
   release.
-- Review row U9: the rule that keeps a synchronizer's first stage away from
-  a lockup latch is in the flow and the check, but no chain has yet needed
-  it, so it has not been seen to act. Rows U1 to U8 and U10 are closed.
+- Review row U9: the check's rule (no lockup latch after a synchronizer's
+  first stage) is seen to fail on a bad layout in `make check-cases`; the
+  stitching rule that keeps such a stage away from a latch is in the flow
+  but no chain has yet needed it, so it has not been seen to act.
+- The layout was built in the working checkout's build folder, from empty,
+  with 4 threads; it was not built in a fresh clone.
 
 ## How release 1.1 was reached
 
@@ -116,9 +121,20 @@ the chains tree by tree and dropped global placement's own buffers, but its
 wider staging channels left a regfile pin that the ECO could not clear.
 Route-11 (`runs/route-11.rst`) placed the west pins north of the regfiles,
 which crowded global routing further and made the `csr_clk` leaves later,
-and showed two faults in the clock balancing. Route-12 keeps the chains,
+and showed two faults in the clock balancing. Route-12 kept the chains,
 the placement change and the balancing fixes with route-9's floorplan and
-pins. The overflow attempts are in `runs/grt-2.rst`.
+pins, and left 42 gcell edges over capacity (`runs/grt-2.rst`). Ten
+global-route trials (`runs/grt-3.rst`) took the overflow to zero; route-13
+and route-14 built them, and route-14 showed two more rounding faults in
+the clock balancing (a fab leaf 3 ps over its limit, and `csr_clk_out`
+13.4 ps short of its output hold in shift mode, which stopped signoff-10).
+Route-15 (`runs/route-15.rst`) fixed both; its release run, signoff-11,
+stopped on one shift-mode hold miss of 0.45 ps at FF that the ECO had
+uncovered with its own buffers (`runs/signoff-11.rst`), and commit d42ff3e
+makes the ECO route and extract again between its hold passes. Route-16 is
+that flow built from an empty build folder, and signoff-13 its release run
+(signoff-12, the first attempt, was killed for want of memory with a CI
+rehearsal and the own checks running beside it).
 
 ## Outline and freeze
 
@@ -178,6 +194,11 @@ place-and-route, simulation and equivalence tools named in
 | `make trunk-doc`, `make picture-regions` | the trunk report document and the floorplan picture from a routed build |
 | `make check-cases` | each own check run once on a bad input, which it must reject |
 | `make buffers`, `make overflow` | hold and repair buffers of the routed layout by mode, corner, tree and load, with the hold buffer limits; global route overflow |
+
+Release 1.1's layout is `make signoff THREADS=4 SIGNOFF_ARGS=--release`
+(route-16 and signoff-13); runs repeat exactly only at a fixed thread
+count, and the default of 8 threads gives another layout, not run to
+sign-off.
 
 `.ci/run` installs what it needs and calls `make ci`, which runs the bench
 beside synthesis and placement and then the checks of the placed design
