@@ -1,5 +1,5 @@
-route-15: the layout of release 1.1
-===================================
+route-15: the layout before release 1.1's
+=========================================
 
 Route-15 is the flow of commit 4326be8: route-14's floorplan and pins
 (``runs/grt-3.rst``, trial 10), the clock balancing of 8431bfe and the ECO
@@ -87,4 +87,5 @@ most 3,371 flops, 18 lockup latches, 19 trees), trunk report, four-state,
 hand-off views (14 views, 48 ports alike), SLVT share 12.81%, idle power
 8.93%, scan shift through all 8 chains of the routed netlist, hold buffer
 counts, and global route overflow. The sign-off itself is
-``runs/signoff-11.rst``.
+``runs/signoff-11.rst``. Release 1.1 is route-16 (``runs/route-16.rst``),
+this flow with the ECO of d42ff3e, built from an empty build folder.
