@@ -3,7 +3,9 @@
 GATESYN ?= gatesyn
 LAYPNR ?= laypnr
 EQCHECK ?= eqcheck
-THREADS ?= 8
+# Release layouts are built with 4 threads, the default; a run repeats exactly only at the
+# thread count it was built with, and another count gives another layout.
+THREADS ?= 4
 
 # the flow's stages run on laypnr
 OPENROAD_EXE := $(shell command -v $(LAYPNR))
