@@ -60,9 +60,14 @@ Open items
 * Review row U9: the stitching rule has not been seen to act; the check's
   rule has (``make check-cases``).
 * The layout was built in the working checkout's build folder from empty,
-  not in a fresh clone, and with 4 threads (the README's ``make signoff``
-  defaults to 8, which gives a different layout that was not run to
-  sign-off). CI, which builds the flow through placement from a fresh
+  not in a fresh clone, and with 4 threads. When it was released,
+  ``make signoff`` defaulted to 8 threads, which gives a different layout
+  that was not run to sign-off; since the commit after 8884c7d the default
+  is 4 threads (``THREADS`` in ``tools/tools.mk``), so ``make signoff
+  SIGNOFF_ARGS=--release`` at that commit or a later one with the same
+  design and flow builds route-16's layout. The record, ``runs/signoff.csv``,
+  still holds route-12's figures: signoff-13 was not run with ``--record``,
+  and the record check passed against those figures. CI, which builds the flow through placement from a fresh
   clone, passed at 909f764 with an empty HOME and nothing else running: 7
   passed in 14 min 42 s; a rehearsal at 2205af2 was stopped to leave memory
   to the release run.

@@ -195,10 +195,13 @@ place-and-route, simulation and equivalence tools named in
 | `make check-cases` | each own check run once on a bad input, which it must reject |
 | `make buffers`, `make overflow` | hold and repair buffers of the routed layout by mode, corner, tree and load, with the hold buffer limits; global route overflow |
 
-Release 1.1's layout is `make signoff THREADS=4 SIGNOFF_ARGS=--release`
-(route-16 and signoff-13); runs repeat exactly only at a fixed thread
-count, and the default of 8 threads gives another layout, not run to
-sign-off.
+Release 1.1's layout is `make signoff SIGNOFF_ARGS=--release` (route-16
+and signoff-13). Runs repeat exactly only at a fixed thread count, so the
+default is 4 threads (`THREADS` in `tools/tools.mk`), the count that
+route-16 was built with; another count gives another layout, which was not
+run to sign-off. From release 1.2 on, each release is built in a fresh
+clone at the default thread count and its record is renewed from the
+release run (`SIGNOFF_ARGS="--release --record"`).
 
 `.ci/run` installs what it needs and calls `make ci`, which runs the bench
 beside synthesis and placement and then the checks of the placed design
