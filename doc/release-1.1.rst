@@ -62,7 +62,7 @@ Open items
 * The layout was built in the working checkout's build folder from empty,
   not in a fresh clone, and with 4 threads. When it was released,
   ``make signoff`` defaulted to 8 threads, which gives a different layout
-  that was not run to sign-off; since the commit after 8884c7d the default
+  that was not run to sign-off; since commit bad4265 the default
   is 4 threads (``THREADS`` in ``tools/tools.mk``), so ``make signoff
   SIGNOFF_ARGS=--release`` at that commit or a later one with the same
   design and flow builds route-16's layout. The record, ``runs/signoff.csv``,
