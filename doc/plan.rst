@@ -63,8 +63,9 @@ traffic manager, while the frame is still being sent from the result queue.
    * - result queue
      - ``fetch``, ``segmenter``
      - core, ``segment``
-     - 4 entries a port, 64 x 96 flops, and the arrival time of each
-       staging row (16 x 8 x 9 flops)
+     - 4 entries a port, 64 x 96 flops, the arrival time of each
+       staging row (16 x 8 x 9 flops) and the lane count of each request
+       (16 x 16 x 2 flops)
    * - fetch issue
      - ``frame_path``
      - fab
@@ -109,12 +110,12 @@ A slot is released when the read request for its frame's last row has been
 granted and the frame holds a queue entry, not when the frame has been sent.
 Everything that the send still needs lives in the port's result queue: the
 length, queue, Port-ID, key index, new TCI, rewrite flag, FCS correction and
-the staging row of the frame's first byte, 96 bits in all. The address stays
+the ring lane of the frame's first byte, 96 bits in all. The address stays
 in the slot, because only fetch uses it. The first row is requested only once
 the slot's lookup, translation and FCS correction are done. The slot keeps
-the staging row of that first row, and the frame takes the next entry of its
+the ring lane of that first row, and the frame takes the next entry of its
 port as soon as one is free, the older slot first, so the queue keeps the
-order of the staging rows. A request never waits for an entry, and a slot
+order of the ring. A request never waits for an entry, and a slot
 that waits for one is released once it has it.
 
 An entry is freed when the frame's last word has left the address stage and
@@ -127,8 +128,8 @@ multiplexer, and the queue is read only by a 4-way multiplexer when a frame
 is loaded.
 
 The queue depth follows from staging. A frame has at least 64 bytes, so it
-takes at least two of the port's 8 rows. The oldest frame may hold only its
-last row, so up to five frames can hold rows at once, and the fifth then
+takes at least 8 of the port's 32 lanes. The oldest frame may hold only its
+last lane, so up to five frames can hold lanes at once, and the fifth then
 waits for an entry until the oldest frame ends, which takes at most its two
 last pulls. Only the entry waits. Its rows are requested on time, so the
 wait costs nothing at the pins. Four entries a port, 64 in all, hold 6,144
@@ -190,8 +191,9 @@ Memories
      - write on ``fab_clk``, read in ``stage_read``
 
 Every macro stands behind a wrapper module, and its clock pin is on its
-region's gated clock. Lane *i* of a staging row holds bytes 8\ *i* to
-8\ *i* + 7 of the row, and the regfile address is {port, row}. The macros
+region's gated clock. Register file *i* holds lane *i* of each staging
+row, and its address is {port, row}. Ring lane *x* of a port is lane *x* mod
+4 of row *x* / 4 mod 8. The macros
 have typical-only timing, so sign-off derates them by 10%. Their
 clock-to-output of 0.218 ns (0.240 ns derated) is followed by a register
 before any logic. Every figure that rests on these models is an estimate.
@@ -268,68 +270,199 @@ specification shorten the fragment by 4 bytes in that case.
 Staging and the refill loop
 ---------------------------
 
-Each port owns 8 staging rows of 32 bytes, 256 bytes in all, and a row holds
-two words of payload. A port pulled on every cycle drains a row every two
-cycles, much faster than a refill returns, so the staging size rests on two
-bounds of the interface specification. The PHY adaptation pulls a port at
-most *k* + 4 times in any 16\ *k* consecutive cycles, and the traffic manager
-returns a row within 100 ns of the request leaving the pins. A fragment
-starts only when its remaining bytes are staged, or the port's 8 rows are all
-filled with its frame, or, for a frame that has not started, each of its first
-eight rows is staged or will arrive before it can be needed (below). From
-then on, every row the fragment still needs is a refill, raised when the row
-eight positions before it is freed.
+Each port owns 8 staging rows of 32 bytes, 256 bytes in all. A row has four
+8-byte lanes, one in each register file, so a port's staging is a ring of 32
+lanes. A read request returns one 32-byte row of the packet buffer, which
+holds 32 bytes of one frame, and the return fills 4 consecutive lanes of the
+ring, or fewer for the frame's last row. Frames are packed: a frame starts on
+the lane after the last lane of the frame before, so a frame boundary leaves
+at most 7 bytes of the ring unused. Where a frame starts at lane *L* of a
+staging row, each of its returns is written rotated by *L* lanes across two
+staging rows, lanes *L* to 3 of one row and lanes 0 to *L* - 1 of the next.
+Each register file has its own write address and write enable, so a return
+is still one write cycle, and the lanes of a last row beyond the frame end
+are not written.
 
-A port whose 8 rows are all requested is streaming, and a row that it raises
-when a row frees is a refill, whichever frame it belongs to. The eighth and
-later rows of any frame are refills as well. A port that leaves a free row
-unrequested, because no frame is ready to fetch, stops streaming, and until
-its rows are all requested again its requests for the first 7 rows of a
-frame are prefetches.
+A port pulled on every cycle drains a row every two cycles, much faster than
+a refill returns, so the staging size rests on two bounds of the interface
+specification. The PHY adaptation pulls a port at most *k* + 4 times in any
+16\ *k* consecutive cycles, and the traffic manager returns a row within
+100 ns of the request leaving the pins. A fragment starts only when its
+remaining bytes are staged, or the port's ring is full of its frame, or, for
+a frame that has not started, each of its first eight rows is staged or will
+arrive before it can be needed (below). The ring is full when no further row
+fits and every requested row has been written. From then on, every row the
+fragment still needs is a refill, raised when the lanes it fills are freed.
+
+A port whose ring has no room for another full row is streaming, and a row
+that it raises when lanes free is a refill, whichever frame it belongs to.
+The eighth and later rows of any frame are refills as well. A port that
+leaves room unrequested, because no frame is ready to fetch, stops
+streaming, and until its ring is full again its requests for the first 7
+rows of a frame are prefetches.
+
+Lane accounting
+~~~~~~~~~~~~~~~
+
+A row's lane count is 4, except for a frame's last row, which has
+ceil((*length* mod 32) / 8) lanes (4 where the length is a multiple of 32).
+Fetch records the lane count of each request in a table of 16 entries a
+port, indexed by the port's request number modulo 16, when it pushes the
+request into the request FIFO. The table is read on both sides of the
+crossing.
+
+.. list-table:: Staging counters, each per port
+   :header-rows: 1
+   :widths: 22 16 16 46
+
+   * - Counter
+     - Clock
+     - Unit
+     - Moves
+   * - issued lanes
+     - core
+     - lanes
+     - by the lane count at each grant
+   * - request number
+     - core
+     - requests
+     - by one at each grant
+   * - fab lane pointer
+     - fab
+     - lanes
+     - by the table entry of each return, at the return
+   * - write count
+     - fab, Gray to core
+     - returns
+     - by one at each return
+   * - written lanes
+     - core
+     - lanes
+     - by the table entry of each return seen through the write count
+   * - read lanes
+     - core
+     - lanes
+     - by the lanes freed at the select stage
+
+The write count keeps moving by one a return, so it crosses to the core in
+Gray code through the same synchronizer as before, and the core turns it
+into written lanes. The fab side reads a table entry only for a request that
+has passed the request FIFO, so the entry was written at least two fab cycles
+earlier, and an entry is written again only for the request 16 later, which
+is not granted until the core has seen the earlier one written. A port
+therefore never has more than 15 requests outstanding. Within the bounds it
+has at most 11, with frames of 65 bytes at the burst bound (3 requests for
+every 9 lanes, 28 lanes freed in a loop).
+
+A request is granted when its lanes are free, that is when the issued lanes
+less the read floor plus its own lane count is at most 32. The read floor is
+the lower of the read and written lanes, so lanes that an underrun has read
+past stay in use until their return lands. Lanes are freed at the select
+stage by the pull that takes their last byte, and the partly used last lane
+of a frame by the pull that ends the frame. Frames start on a lane, so a word
+frees at most 3 lanes of one frame and at most 4 when it ends one frame and
+starts the next. The staged check of the pull pipeline compares the ring
+lane of each byte read with the written lanes.
 
 Needed time
 ~~~~~~~~~~~
 
-A row is freed by the pull that takes its last byte, and the row eight
-positions later begins 225 bytes further on in the stream. A word carries at
-most 16 of them, so at least 14 more pulls of the port come before the word
-that needs the new row, 15 pulls in all counting the one that freed it. The
-burst bound allows at most 14 pulls in any 160 cycles (*k* = 10), so the new
-row is needed no sooner than 160 cycles, 128.6 ns, after its slot was freed.
-Rows are counted as freed at the select stage of the pull and checked at the
-select stage of the pull that needs them, so the stage offsets cancel.
+A row's request is raised when the last of its lanes is freed. That lane lies
+32 lanes before the row's last lane, and the row's first byte is 3 lanes
+below its last lane, so the row begins 225 bytes after the last byte of the
+lane whose free raised it, exactly as with whole rows. A word carries at most
+16 of them, so at least 14 more pulls of the port come before the word that
+needs the new row, 15 pulls in all counting the one that freed it. The burst
+bound allows at most 14 pulls in any 160 cycles (*k* = 10), so the new row is
+needed no sooner than 160 cycles, 128.6 ns, after its lanes were freed.
+Lanes are counted as freed at the select stage of the pull and checked at
+the select stage of the pull that needs them, so the stage offsets cancel.
 Freeing at select is safe because no return can arrive in the two cycles
 before the staging read of that pull.
 
-For a fragment that starts on a row boundary, the first row beyond the staged
-eight is needed no sooner than (16 - 4) x 16 = 192 cycles (154.3 ns) after
-the header, because the 8 rows hold the 16 words from the header on and the
-PHY takes at most 16 pulls of the port in 192 cycles. That figure does not
-govern. The request for that row can be raised only when row 0 is freed, up
-to two pulls after the header, and a resumed fragment may start up to 28
-bytes into its first row. The 160-cycle bound holds for every row in every
-case.
+For a fragment that starts when the ring is full of its frame, the first row
+not yet staged begins at least 29 lanes (232 bytes) after the fragment's
+first byte, so it is needed no sooner than the 160-cycle bound above allows,
+and its request is raised only at a free. A resumed fragment may start at any
+4-byte position of its frame, and the bound holds for every row in every case.
+
+Start rule
+~~~~~~~~~~
 
 The third start condition lets a frame start while some of its rows are on
 their way, which a backlogged port needs at every frame boundary. The rows of
-the next frame land in the staging rows that the end of the frame before
-frees, so the last of them are requested only a few pulls before that frame
-ends. Under the burst bound the header pull may be followed by four pulls in
-the next cycles, so the first 3 rows must be staged. Row *j* (3 to 7) is read
-no sooner than the (2\ *j* + 1)-th pull from the header, which the burst
-bound places at least 32\ *j* - 64 cycles after it, or 32\ *j* - 48 cycles
-when the header stands at byte 8 or 12 of its word and carries no payload.
-For each staging row fetch records the latest arrival at the select stage
-when the request is granted: 110.7 ns (138 cycles) with an empty request
-queue, the loop below without the queueing and the raise, plus 1.25 ns for
-each request ahead, counted as 2 cycles, and 2 cycles of margin. The frame is
-ready when every row that is not staged arrives no later than its first read,
-with 2 cycles allowed for the check running ahead of the header. The eighth
-row may still hold the last row of the frame before, which the header's pull
-or an earlier one frees, and it is then raised as a refill and arrives within
-the 156-cycle loop, against 32 x 7 - 64 = 160 cycles. Before this condition,
-a frame of more than 7 rows waited a whole loop at each frame boundary for
-that row (design review, row S7).
+the next frame *B* land in the lanes that the end of the frame before, *A*,
+frees. *B*'s row *j* fills the 4 lanes that lie 32 lanes earlier in the ring,
+so its request can be raised once *A* has at most 8 (28 - 4\ *j*) - *u*
+bytes left, where *u* (0 to 7) is the unused part of *A*'s last lane: 25 to
+32 bytes for row 6, 57 to 64 for row 5, 89 to 96 for row 4 and 121 to 128 for
+row 3. With each frame on fresh rows the same request waited until *A* had
+at most 32 (6 - *j*) + *m* bytes left, *m* (1 to 32) being the bytes in
+*A*'s last row, so row 6 was often raised only a pull before the header.
+
+Under the burst bound the header pull may be followed by four pulls in the
+next cycles, so the first 3 rows must be staged. Row *j* (3 to 7) is read no
+sooner than the (2\ *j* + 1)-th pull from the header, which the burst bound
+places at least 32\ *j* - 64 cycles after it, or 32\ *j* - 48 cycles when
+the header stands at byte 8 or 12 of its word and carries no payload. For
+each request fetch records the latest arrival at the select stage when it is
+granted: 110.7 ns (138 cycles) with an empty request queue, the loop below
+without the queueing and the raise, plus 1.25 ns for each request ahead,
+counted as 2 cycles, and 2 cycles of margin. The arrival is kept by the
+staging row of the request's first lane. Where two requests start in one
+staging row, a frame's short last row and the next frame's first row, the
+later one overwrites the earlier, and because returns of one port come in
+request order its arrival also bounds the earlier one. The frame is ready
+when every row that is not staged arrives no later than its first read, with
+2 cycles allowed for the check running ahead of the header. Row 7 fills the
+4 lanes before *B*'s first lane, which hold *A*'s last lane, so it is raised
+as a refill when the pull that ends *A* frees that lane and arrives within
+the 156-cycle loop, against 32 x 7 - 64 = 160 cycles.
+
+With the grant of row *j* at least 8 (28 - 4\ *j*) - 7 bytes of the port
+before the header, the rule needs 203 - 32\ *j* cycles plus 2 for each
+queued request: 11, 43, 75 and 107 cycles for rows 6 to 3 with an empty
+queue. The workload's ports are pulled about once in 16 cycles, a byte a
+cycle, so rows 6 to 3 are raised about 25, 57, 89 and 121 cycles ahead and
+each condition holds with about 14 cycles to spare. A boundary now waits only
+where the port's pulls just before the header came faster than that or the
+request queue held more than 7 requests. With fresh rows, row 6 was raised
+*m* cycles ahead, so about a third of the boundaries of frames of 7 or more
+rows waited one or two pulls, each an idle frame, which is the 1.4 to 4.2
+Gb/s of idle frames of release 1.1 (``runs/queue-1.rst``).
+
+The workload run should therefore send idle frames well under the 1.6 Gb/s
+goal, and its payload should rise by about the idle frames removed, from
+154.21 Gb/s towards the 155.78 Gb/s that headers, padding and the fill at
+downstream frame ends leave. The run record of the change gives the measured
+figures.
+
+Cost
+~~~~
+
+The table holds 16 x 16 x 2 flops behind one write-enable clock gate for each
+port, the fab lane pointers 16 x 5 flops, the written lanes and the requests
+seen 16 x 14 flops and the issued lanes 16 x 10 flops, about 1,000 flops and
+about 350 um2 of standard cells with their multiplexers and adders. That is
+more than the 165 um2 between release 1.1 and the area goal, so the area must
+be recovered elsewhere (the hold buffers) or recorded. The fab lane pointers
+and the rotation add a 4-way multiplexer on the return data, between the
+return register and the register files.
+
+Flush, reset and underrun
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A fab reset or a stop of the core domain clears the write count and the fab
+lane pointers on the fab side, and the request numbers, issued lanes,
+written lanes and read lanes on the core side, as the row counts were
+cleared before, so each ring restarts at lane 0 on both sides. Frames whose
+first row was requested are dropped as before. A core reset alone clears the
+core side while the fab side is flushed through the crossing, and the flush
+ends before the core domain requests again. Beyond the burst bound or the
+latency bound a word can find its bytes missing. It is then sent with zero
+bytes inside the promised PLI and sets the port's underrun status, and the
+read floor keeps the lanes read past in use until their returns land, so
+framing and the ring are kept.
 
 Refill queueing
 ~~~~~~~~~~~~~~~
@@ -337,9 +470,11 @@ Refill queueing
 Refills of open fragments have priority over prefetches (rows of frames that
 have not started), and at most two prefetch requests are queued. A refill
 therefore waits only for refills raised before it and for those two
-prefetches. A row is 32 bytes and a word carries at most 16 bytes of a
-fragment, so an open fragment frees at most one row in two pulls of its port,
-and the block takes one pull a cycle. In the *n* cycles before a refill at
+prefetches. A row fills 32 bytes of lanes and a word carries at most 16
+bytes of a fragment, so an open fragment frees at most one row's lanes in two
+pulls of its port, and the block takes one pull a cycle. The partly used lane
+at a frame end adds at most 7 bytes to a boundary, which the bound below
+absorbs. In the *n* cycles before a refill at
 most min(*n*, *n*/2 + 8) refills are raised, and the fab side issues one
 request each 1.25 ns. The refill then waits at most
 1.25 x (min(*n*, *n*/2 + 8) + 2) - 0.804 *n* ns, which peaks at *n* = 16
@@ -350,7 +485,7 @@ plus the two prefetches, would give 22.5 ns and leave the loop 5.4 ns short.
 The margin depends on the rate bound above, so the fetch request side must
 not hold refills back, and no register may be added to the loop.
 
-A refill is either raised at the free of its staging row, by a port that is
+A refill is either raised at the free of its lanes, by a port that is
 streaming, or it is the eighth or later row of a frame. The second kind comes
 later than the free only for a frame whose port had stopped streaming, and
 then only after that frame's first 7 rows, which pass the two-prefetch limit
@@ -406,14 +541,17 @@ Loop time
      - 125.27
 
 The synchronizers take two or three cycles of their clock, and the table
-takes three. The loop needs 125.3 ns against 128.6 ns available, a margin of
+takes three. Packing adds no register to the loop: the fab side reads the
+lane count and rotates the return in the cycle of the staging write, and the
+core adds the lane count of a newly written request to the written lanes in
+the cycle that the synchronizer shows it. The loop needs 125.3 ns against 128.6 ns available, a margin of
 3.3 ns at the worst queueing allowed, and 7.5 ns at the 9.6 ns that the rate
 bound gives. Beyond the burst bound or the latency bound a data word can
 find its bytes missing, and it is then sent with zero bytes inside the
 promised PLI and sets the port's underrun status, so framing is kept.
 
 At the frame boundaries of a backlogged port the new frame's first 7 rows
-were requested while the frame before was being sent, as its rows freed,
+were requested while the frame before was being sent, as its lanes freed,
 so the new frame is normally ready when the one before ends. Idle frames are
 then only the fill at the end of a downstream frame.
 
