@@ -468,20 +468,27 @@ Refill queueing
 ~~~~~~~~~~~~~~~
 
 Refills of open fragments have priority over prefetches (rows of frames that
-have not started), and at most two prefetch requests are queued. A refill
-therefore waits only for refills raised before it and for those two
-prefetches. A row fills 32 bytes of lanes and a word carries at most 16
+have not started), and a prefetch is granted only while no refill waits and
+at most 3 requests are queued. A refill therefore waits only for refills
+raised before it and for at most 4 other requests. A row fills 32 bytes of lanes and a word carries at most 16
 bytes of a fragment, so an open fragment frees at most one row's lanes in two
 pulls of its port, and the block takes one pull a cycle. The partly used lane
 at a frame end adds at most 7 bytes to a boundary, which the bound below
 absorbs. In the *n* cycles before a refill at
 most min(*n*, *n*/2 + 8) refills are raised, and the fab side issues one
 request each 1.25 ns. The refill then waits at most
-1.25 x (min(*n*, *n*/2 + 8) + 2) - 0.804 *n* ns, which peaks at *n* = 16
-with 9.6 ns. The loop below allows 11 requests ahead, 13.75 ns.
+1.25 x (min(*n*, *n*/2 + 8) + 4) - 0.804 *n* ns, which peaks at *n* = 16
+with 12.1 ns. The loop below allows 11 requests ahead, 13.75 ns.
+
+Release 1.1 granted a prefetch only while at most one request was queued.
+With packed staging more ports stream, and their refills kept the queue
+above one request for long stretches, so a port that had stopped streaming
+could wait more than 1,000 cycles for the prefetches of a long frame (the
+start of the workload run, seed 7). Three queued requests let those
+prefetches through and keep the wait of a refill within the loop.
 
 Note that the simpler bound of one queued refill for each of the 16 ports,
-plus the two prefetches, would give 22.5 ns and leave the loop 5.4 ns short.
+plus the prefetches, would give 25 ns and leave the loop 7.9 ns short.
 The margin depends on the rate bound above, so the fetch request side must
 not hold refills back, and no register may be added to the loop.
 
@@ -493,7 +500,9 @@ one at a time. When several ports that had stopped streaming receive long
 frames together, their prefetches rotate over the ports and each sixth-row
 prefetch can be followed at once by its frame's eighth-row refill. A model of
 the request queue with 8 streaming ports and 8 such ports gave a refill at
-most 8.7 requests ahead, within the 11 that the loop allows.
+most 8.7 requests ahead, within the 11 that the loop allows, with the
+prefetch limit of release 1.1. That model was not run again with the limit
+of 3 queued requests.
 
 The loop time and the start condition above both take the request rate of
 one a ``fab_clk`` cycle as given. Frames of 65 bytes on every port free 3
@@ -544,9 +553,9 @@ The synchronizers take two or three cycles of their clock, and the table
 takes three. Packing adds no register to the loop: the fab side reads the
 lane count and rotates the return in the cycle of the staging write, and the
 core adds the lane count of a newly written request to the written lanes in
-the cycle that the synchronizer shows it. The loop needs 125.3 ns against 128.6 ns available, a margin of
-3.3 ns at the worst queueing allowed, and 7.5 ns at the 9.6 ns that the rate
-bound gives. Beyond the burst bound or the latency bound a data word can
+the cycle that the synchronizer shows it. The loop needs 125.3 ns against
+128.6 ns available, a margin of 3.3 ns at the worst queueing allowed, and
+4.9 ns at the 12.1 ns that the rate bound gives. Beyond the burst bound or the latency bound a data word can
 find its bytes missing, and it is then sent with zero bytes inside the
 promised PLI and sets the port's underrun status, so framing is kept.
 

@@ -2,7 +2,7 @@ package dsf_pkg;
 
   localparam int PORTS = 16;
   localparam int SLOTS = 32;
-  localparam int STAGING_ROWS = 8;
+  localparam int STAGING_LANES = 32;
   localparam int ENTRIES = 64;
 
   // descriptor fields

@@ -32,6 +32,13 @@ module fetch
 
   input  logic [9:0]  read_count [16],
   input  logic [9:0]  write_count [16],
+  input  logic [9:0]  written_lanes [16],
+
+  // lane count of each request, for the staging writes
+  output logic        push_valid,
+  output logic [3:0]  push_port,
+  output logic [3:0]  push_index,
+  output logic [1:0]  push_lanes,
 
   output logic        tm_read_req_valid,
   output logic [3:0]  tm_read_req_port,
@@ -42,8 +49,11 @@ module fetch
 
   logic [9:0]  fetch_row [32];
   logic [9:0]  frame_rows [32];
+  logic [1:0]  last_lanes [32];
   logic [9:0]  issue_count [16];
+  logic [9:0]  issue_lanes [16];
   logic [9:0]  entry_rows [64];
+  logic [9:0]  entry_lanes [64];
   logic [1:0]  entry_head [16];
   logic [15:0] streaming;
   logic [8:0]  cycle;
@@ -53,10 +63,9 @@ module fetch
   logic [15:0] refill_request;
   logic [15:0] prefetch_request;
   logic [15:0] request_slot;
+  logic [1:0]  request_lanes [16];
   logic [15:0] granted;
 
-  logic        push_valid;
-  logic [3:0]  push_port;
   logic        push_slot;
   logic [9:0]  push_row;
   logic        push_first;
@@ -64,6 +73,7 @@ module fetch
   logic [4:0]  push_source;
   logic [9:0]  push_base;
   logic [4:0]  push_queued;
+  logic [1:0]  grant_lanes;
   logic [1:0]  slot_entry [32];
   logic [31:0] slot_based;
   logic [31:0] slot_entered;
@@ -83,18 +93,22 @@ module fetch
 
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
+      logic [13:0] last_byte;
+      last_byte = slot_info[slot].length - 14'd1;
       frame_rows[slot] = {1'b0, slot_info[slot].length[13:5]} + {9'd0, slot_info[slot].length[4:0] != '0};
+      last_lanes[slot] = last_byte[4:3];
     end
     for (int entry = 0; entry < ENTRIES; entry++) begin
       entry_rows[entry] = {1'b0, entry_info[entry].length[13:5]} + {9'd0, entry_info[entry].length[4:0] != '0};
+      entry_lanes[entry] = 10'(entry_info[entry].length[13:3]) + {9'd0, entry_info[entry].length[2:0] != '0};
     end
   end
 
   // an underrun can take the reader past rows still on their way, which hold their rows until written
   always_ff @(posedge clk_segment) begin
     for (int port = 0; port < PORTS; port++) begin
-      if (10'(read_count[port] - write_count[port]) < 10'd512) begin
-        read_floor[port] <= write_count[port];
+      if (10'(read_count[port] - written_lanes[port]) < 10'd512) begin
+        read_floor[port] <= written_lanes[port];
       end else begin
         read_floor[port] <= read_count[port];
       end
@@ -113,6 +127,9 @@ module fetch
       logic       first;
       logic       allowed;
       logic [9:0] in_use;
+      logic [2:0] lanes;
+      logic       room;
+      logic       full;
       older = {port[3:0], slot_older[port]};
       newer = {port[3:0], !slot_older[port]};
       older_left = slot_valid[older] && !slot_release_req[older] && fetch_row[older] != frame_rows[older];
@@ -120,15 +137,21 @@ module fetch
       needs = slot_valid[slot] && !slot_release_req[slot] && fetch_row[slot] != frame_rows[slot];
       first = fetch_row[slot] == '0;
       allowed = !first || slot_ready[slot];
-      in_use = issue_count[port] - read_floor[port];
-      request_slot[port] <= slot[0];
-      refill_request[port] <= needs && allowed && in_use < 10'(STAGING_ROWS) && (streaming[port] || fetch_row[slot] >= 10'd7);
-      prefetch_request[port] <= needs && allowed && in_use < 10'(STAGING_ROWS) && !(streaming[port] || fetch_row[slot] >= 10'd7);
+      in_use = issue_lanes[port] - read_floor[port];
+      lanes = fetch_row[slot] + 10'd1 == frame_rows[slot] ? {1'b0, last_lanes[slot]} + 3'd1 : 3'd4;
 
-      // a row raised at the free of its staging row is a refill; a free row left unrequested ends that
+      // lanes free for the row, and at most 15 requests of the port outstanding for the lane table
+      room = in_use + {7'd0, lanes} <= 10'(STAGING_LANES) && 10'(issue_count[port] - write_count[port]) < 10'd15;
+      full = in_use > 10'(STAGING_LANES - 4);
+      request_slot[port] <= slot[0];
+      request_lanes[port] <= 2'(lanes - 3'd1);
+      refill_request[port] <= needs && allowed && room && (streaming[port] || fetch_row[slot] >= 10'd7);
+      prefetch_request[port] <= needs && allowed && room && !(streaming[port] || fetch_row[slot] >= 10'd7);
+
+      // a row raised at the free of its lanes is a refill; room left unrequested ends that
       if (core_reset || fab_down) begin
         streaming[port] <= 1'b0;
-      end else if (in_use == 10'(STAGING_ROWS)) begin
+      end else if (full) begin
         streaming[port] <= 1'b1;
       end else if (!(needs && allowed)) begin
         streaming[port] <= 1'b0;
@@ -174,7 +197,7 @@ module fetch
     end
     if (refill_live != '0) begin
       request = refill_live;
-    end else if (queued <= 5'd1) begin
+    end else if (queued <= 5'd3) begin
       request = prefetch_live;
     end else begin
       request = '0;
@@ -200,12 +223,16 @@ module fetch
     end
   end
 
+  assign grant_lanes = request_lanes[grant_port];
+
   always_ff @(posedge clk_segment) begin
     push_port <= grant_port;
     push_slot <= grant_slot[0];
     push_row <= fetch_row[grant_slot];
     push_first <= fetch_row[grant_slot] == '0;
-    push_base <= issue_count[grant_port];
+    push_base <= issue_lanes[grant_port];
+    push_index <= issue_count[grant_port][3:0];
+    push_lanes <= grant_lanes;
     push_queued <= queued;
   end
 
@@ -251,8 +278,10 @@ module fetch
     for (int port = 0; port < 16; port++) begin
       if (core_reset || fab_down) begin
         issue_count[port] <= '0;
+        issue_lanes[port] <= '0;
       end else if (grant_valid && grant_port == port[3:0]) begin
         issue_count[port] <= issue_count[port] + 10'd1;
+        issue_lanes[port] <= issue_lanes[port] + {8'd0, request_lanes[port]} + 10'd1;
       end
     end
   end
@@ -268,7 +297,7 @@ module fetch
       cycle <= cycle + 9'd1;
     end
     if (push_valid) begin
-      arrival[push_port][push_base[2:0]] <= cycle + 9'd139 + {3'd0, push_queued, 1'b0};
+      arrival[push_port][push_base[4:2]] <= cycle + 9'd139 + {3'd0, push_queued, 1'b0};
     end
   end
 
@@ -352,25 +381,26 @@ module fetch
     end
   end
 
-  // frame ready to start: remaining rows staged, or all eight rows of the port filled with it. A frame
-  // that has started and was split is always ready to resume, because each of its rows was raised at
-  // the free of the staging row eight before it, as in an open fragment.
+  // frame ready to start: remaining rows staged, or the port's ring full of it. A frame that has started
+  // and was split is always ready to resume, because each of its rows was raised at the free of its
+  // lanes, as in an open fragment.
   logic [15:0] rows_ready;
 
   always_ff @(posedge clk_segment) begin
     for (int port = 0; port < PORTS; port++) begin
       logic [5:0] entry;
       logic [9:0] filled;
-      logic [9:0] last_row;
+      logic [9:0] last_lane;
       logic       all_written;
+      logic       ring_full;
       logic       oldest;
       entry = {port[3:0], entry_next[port]};
-      filled = write_count[port] - read_count[port];
-      last_row = ring_base[entry] + entry_rows[entry] - 10'd1;
-      all_written = entry_fetched[entry] && 10'(last_row - write_count[port]) >= 10'd512;
+      filled = written_lanes[port] - read_count[port];
+      last_lane = ring_base[entry] + entry_lanes[entry] - 10'd1;
+      all_written = entry_fetched[entry] && 10'(last_lane - written_lanes[port]) >= 10'd512;
+      ring_full = filled > 10'd28 && filled <= 10'd32 && issue_lanes[port] == written_lanes[port];
       oldest = entry_head[port] == entry_next[port];
-      rows_ready[port] <= entry_valid[entry]
-                       && (all_written || (filled == 10'(STAGING_ROWS) && oldest) || entry_started[entry]);
+      rows_ready[port] <= entry_valid[entry] && (all_written || (ring_full && oldest) || entry_started[entry]);
     end
   end
 
@@ -378,9 +408,12 @@ module fetch
   // time: under the burst bound row j (3 to 7) is read no sooner than 32 j - 64 cycles after the header,
   // and the check runs up to two cycles ahead of it. A header at byte 8 or 12 of its word carries no
   // payload, which puts every row a pull later (the late view). The eighth row may still hold the last
-  // row of the frame before, which frees it by the header and is then a refill. A row counts as
-  // requested once its arrival is written, a cycle after the grant. The waiting frame's
-  // base and size are registered first, and a result counts only while the frame is still the same.
+  // lane of the frame before, which frees it by the header and is then a refill. A row counts as
+  // requested once its arrival is written, a cycle after the grant. The arrival of a row is kept by the
+  // staging row of its first lane; a later row of the port that starts in the same staging row
+  // overwrites it, and its arrival also bounds the earlier one, since returns of a port come in
+  // request order. The waiting frame's base and size are registered first, and a result counts only
+  // while the frame is still the same.
   logic [15:0] early_ready;
   logic [15:0] early_ready_late;
   logic [1:0]  next_index [16];
@@ -408,18 +441,19 @@ module fetch
       logic       ring_full;
       logic       ready;
       logic       ready_late;
-      written = write_count[port] - next_base[port];
-      requested = issue_count[port] - next_base[port] - {9'd0, push_valid && push_port == port[3:0]};
-      written_rows = written[9] ? 4'd0 : written >= 10'd8 ? 4'd8 : written[3:0];
-      requested_rows = requested[9] ? 4'd0 : requested >= 10'd8 ? 4'd8 : requested[3:0];
-      ring_full = 10'(issue_count[port] - read_count[port]) == 10'(STAGING_ROWS);
+      written = written_lanes[port] - next_base[port] + 10'd3;
+      requested = issue_lanes[port] - next_base[port] + 10'd3
+                  - (push_valid && push_port == port[3:0] ? {7'd0, push_lanes} + 10'd1 : 10'd0);
+      written_rows = written[9] ? 4'd0 : written >= 10'd32 ? 4'd8 : {1'b0, written[4:2]};
+      requested_rows = requested[9] ? 4'd0 : requested >= 10'd32 ? 4'd8 : {1'b0, requested[4:2]};
+      ring_full = 10'(issue_lanes[port] - read_count[port]) > 10'd28;
       ready = next_open[port] && next_index[port] == entry_next[port];
       ready_late = ready;
       for (int position = 0; position < 8; position++) begin
         logic [2:0] row;
         logic [8:0] left;
         logic [9:0] first_read;
-        row = 3'(position) - next_base[port][2:0];
+        row = 3'(position) - next_base[port][4:2];
         left = arrival[port][position] - cycle;
         first_read = {2'd0, row, 5'd0};
         if ({1'b0, row} < next_rows[port] && {1'b0, row} >= written_rows) begin

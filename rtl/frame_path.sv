@@ -191,10 +191,15 @@ module frame_path
   // fetch and staging
   logic [9:0]  read_count [16];
   logic [9:0]  write_count [16];
+  logic [9:0]  written_lanes [16];
   logic        fetch_busy;
+  logic        push_valid;
+  logic [3:0]  push_port;
+  logic [3:0]  push_index;
+  logic [1:0]  push_lanes;
   logic        free_valid;
   logic [3:0]  free_port;
-  logic [1:0]  free_rows;
+  logic [2:0]  free_lanes;
   logic [3:0]  read_enable;
   logic [6:0]  read_address [4];
   logic [63:0] read_data [4];
@@ -227,6 +232,11 @@ module frame_path
     .entry_fetched     (entry_fetched),
     .read_count        (read_count),
     .write_count       (write_count),
+    .written_lanes     (written_lanes),
+    .push_valid        (push_valid),
+    .push_port         (push_port),
+    .push_index        (push_index),
+    .push_lanes        (push_lanes),
     .tm_read_req_valid (tm_read_req_valid),
     .tm_read_req_port  (tm_read_req_port),
     .tm_read_req_addr  (tm_read_req_addr),
@@ -247,11 +257,16 @@ module frame_path
     .tm_read_data_valid (tm_read_data_valid),
     .tm_read_data_port  (tm_read_data_port),
     .tm_read_data       (tm_read_data),
+    .push_valid         (push_valid),
+    .push_port          (push_port),
+    .push_index         (push_index),
+    .push_lanes         (push_lanes),
     .write_count        (write_count),
+    .written_lanes      (written_lanes),
     .read_count         (read_count),
     .free_valid         (free_valid),
     .free_port          (free_port),
-    .free_rows          (free_rows),
+    .free_lanes         (free_lanes),
     .read_enable        (read_enable),
     .read_address       (read_address),
     .read_data          (read_data)
@@ -295,13 +310,13 @@ module frame_path
     .select_b_base     (select_b_base),
     .record_port_id    (record_port_id),
     .record_key_index  (record_key_index),
-    .write_count       (write_count),
+    .written_lanes     (written_lanes),
     .read_enable       (read_enable),
     .read_address      (read_address),
     .read_data         (read_data),
     .free_valid        (free_valid),
     .free_port         (free_port),
-    .free_rows         (free_rows),
+    .free_lanes        (free_lanes),
     .merged_word       (merged_word),
     .merged_bytes      (merged_bytes),
     .merged_frame      (merged_frame),
@@ -333,16 +348,16 @@ module frame_path
   );
 
   // region wakes
-  logic rows_staged;
+  logic lanes_staged;
 
   always_comb begin
-    rows_staged = 1'b0;
+    lanes_staged = 1'b0;
     for (int port = 0; port < 16; port++) begin
-      rows_staged = rows_staged || write_count[port] != read_count[port];
+      lanes_staged = lanes_staged || written_lanes[port] != read_count[port];
     end
   end
 
   assign wake_segment = segment_wake || fetch_busy;
-  assign wake_stage_read = rows_staged || fragment_open || merged_in_flight || fab_down;
+  assign wake_stage_read = lanes_staged || fragment_open || merged_in_flight || fab_down;
 
 endmodule

@@ -32,7 +32,7 @@ module output_aligner
   input  logic [9:0]   select_a_base,
   input  send_info_t   select_b_info,
   input  logic [9:0]   select_b_base,
-  input  logic [9:0]   write_count [16],
+  input  logic [9:0]   written_lanes [16],
 
   // staging read
   output logic [3:0]   read_enable,
@@ -40,7 +40,7 @@ module output_aligner
   input  logic [63:0]  read_data [4],
   output logic         free_valid,
   output logic [3:0]   free_port,
-  output logic [1:0]   free_rows,
+  output logic [2:0]   free_lanes,
 
   // merged word, valid in the cycle before the output register
   output logic [127:0] merged_word,
@@ -89,11 +89,12 @@ module output_aligner
   logic [2:0]  source_words;
   logic [1:0]  payload_start;
   logic        source_drop;
-  logic [9:0]  ring_row;
-  logic [9:0]  lane_row [4];
+  logic [10:0] ring_dword;
+  logic [7:0]  ring_row;
+  logic [7:0]  lane_row [4];
   logic [3:0]  lane_needed;
   logic [2:0]  window_start;
-  logic [1:0]  frees;
+  logic [2:0]  frees;
   logic [11:0] split_words;
   logic [13:0] header_length;
   logic        header_last;
@@ -105,8 +106,8 @@ module output_aligner
   logic [2:0]  carry_bytes;
 
   always_comb begin
-    logic [3:0] a_end_sum;
-    logic [3:0] b_end_sum;
+    logic [2:0] a_end_sum;
+    logic [2:0] b_end_sum;
     a_words = select_a_data ? select_end - {2'd0, select_a_tail} : 3'd0;
     b_stop = select_b_done ? select_b_end : 3'd4;
     b_words = (select_b_data && b_stop > select_end + 3'd2) ? b_stop - select_end - 3'd2 : 3'd0;
@@ -119,11 +120,13 @@ module output_aligner
     payload_start = use_b ? select_end[1:0] + 2'd2 : {1'b0, select_a_tail};
     source_drop = !use_b && select_a_drop;
 
-    // staging rows under the 32-byte window
-    window_start = source_position[2:0];
-    ring_row = source_base + {1'b0, source_position[11:3]};
+    // staging rows under the 32-byte window. A frame starts on a ring lane, so its dword position is
+    // added to twice its lane base.
+    ring_dword = {source_base, 1'b0} + 11'(source_position);
+    window_start = ring_dword[2:0];
+    ring_row = ring_dword[10:3];
     for (int lane = 0; lane < 4; lane++) begin
-      lane_row[lane] = (lane[1:0] >= window_start[2:1]) ? ring_row : ring_row + 10'd1;
+      lane_row[lane] = (lane[1:0] >= window_start[2:1]) ? ring_row : ring_row + 8'd1;
     end
     lane_needed = '0;
     for (int index = 0; index < 4; index++) begin
@@ -134,20 +137,20 @@ module output_aligner
       end
     end
 
-    // rows freed: a completed row, and the last row at the frame end
-    a_end_sum = {1'b0, position[select_port][2:0]} + {1'b0, a_words};
-    b_end_sum = {1'b0, select_b_position[2:0]} + {1'b0, b_words};
+    // lanes freed: each lane completed, and the part-used last lane at the frame end
+    a_end_sum = {2'd0, position[select_port][0]} + a_words;
+    b_end_sum = {2'd0, select_b_position[0]} + b_words;
     frees = '0;
     if (select_a_data && !select_a_drop) begin
-      frees = frees + {1'b0, a_end_sum[3]};
-      if (select_a_done && select_a_last && a_end_sum[2:0] != '0) begin
-        frees = frees + 2'd1;
+      frees = frees + {1'b0, a_end_sum[2:1]};
+      if (select_a_done && select_a_last && a_end_sum[0]) begin
+        frees = frees + 3'd1;
       end
     end
     if (select_b_data) begin
-      frees = frees + {1'b0, b_end_sum[3]};
-      if (select_b_done && select_b_fit && b_end_sum[2:0] != '0) begin
-        frees = frees + 2'd1;
+      frees = frees + {1'b0, b_end_sum[2:1]};
+      if (select_b_done && select_b_fit && b_end_sum[0]) begin
+        frees = frees + 3'd1;
       end
     end
 
@@ -237,14 +240,14 @@ module output_aligner
       free_valid <= merged_select && frees != '0 && !fab_down;
     end
     free_port <= select_port;
-    free_rows <= frees;
+    free_lanes <= frees;
   end
 
   // address stage registers
   logic         address_valid;
   logic [3:0]   address_port;
   logic [2:0]   address_window;
-  logic [9:0]   address_row [4];
+  logic [7:0]   address_row [4];
   logic [3:0]   address_needed;
   logic         address_drop;
   logic [2:0]   address_words;
@@ -367,7 +370,7 @@ module output_aligner
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      lane_staged[lane] = 10'(address_row[lane] - write_count[address_port]) >= 10'd512;
+      lane_staged[lane] = 10'({address_row[lane], 2'(lane)} - written_lanes[address_port]) >= 10'd512;
     end
     underrun = address_valid && !address_drop && (address_needed & ~lane_staged) != '0;
   end

@@ -15,12 +15,19 @@ module staging (
   input  logic [3:0]   tm_read_data_port,
   input  logic [255:0] tm_read_data,
 
+  // lane count of each request, pushed by fetch
+  input  logic         push_valid,
+  input  logic [3:0]   push_port,
+  input  logic [3:0]   push_index,
+  input  logic [1:0]   push_lanes,
+
   // core side
   output logic [9:0]   write_count [16],
+  output logic [9:0]   written_lanes [16],
   output logic [9:0]   read_count [16],
   input  logic         free_valid,
   input  logic [3:0]   free_port,
-  input  logic [1:0]   free_rows,
+  input  logic [2:0]   free_lanes,
   input  logic [3:0]   read_enable,
   input  logic [6:0]   read_address [4],
   output logic [63:0]  read_data [4]
@@ -62,6 +69,49 @@ module staging (
     end
   end
 
+  // lane count of each request, less one, at {port, request number}. It is written on the core side when
+  // the request enters the request FIFO and read on the fab side when its return arrives, which is after
+  // the request crossed the FIFO; an entry is written again only for the request 16 later, which fetch
+  // grants only once the core has counted the earlier one written.
+  logic [31:0] lane_table [16];
+
+  for (genvar port = 0; port < 16; port++) begin : g_table
+    logic table_write;
+    logic table_clk;
+    assign table_write = push_valid && push_port == port[3:0];
+    clock_gate u_table_gate (
+      .clk         (clk_segment),
+      .enable      (table_write),
+      .test_enable (test_mode),
+      .gated_clk   (table_clk)
+    );
+    logic [31:0] entries;
+    always_ff @(posedge table_clk) begin
+      entries[2 * push_index +: 2] <= push_lanes;
+    end
+    assign lane_table[port] = entries;
+  end
+
+  // placement of the return in the port's ring of 32 lanes
+  logic [4:0]  fab_lane [16];
+  logic [4:0]  return_lane;
+  logic [1:0]  return_lanes;
+  logic [3:0]  lane_write;
+  logic [2:0]  lane_row [4];
+  logic [63:0] lane_data [4];
+
+  always_comb begin
+    return_lane = fab_lane[return_port];
+    return_lanes = lane_table[return_port][2 * fab_count[return_port][3:0] +: 2];
+    for (int lane = 0; lane < 4; lane++) begin
+      logic [1:0] part;
+      part = 2'(lane) - return_lane[1:0];
+      lane_write[lane] = return_valid && part <= return_lanes;
+      lane_row[lane] = return_lane[4:2] + {2'd0, 2'(lane) < return_lane[1:0]};
+      lane_data[lane] = return_data[255 - 64 * part -: 64];
+    end
+  end
+
   // write-enable clock gating: the write counters take a clock edge only on a written return or a flush
   logic count_clk;
 
@@ -79,9 +129,11 @@ module staging (
       if (fab_flush) begin
         fab_count[port] <= '0;
         fab_count_gray[10 * port +: 10] <= '0;
+        fab_lane[port] <= '0;
       end else if (return_valid && return_port == port[3:0]) begin
         fab_count[port] <= next_count;
         fab_count_gray[10 * port +: 10] <= next_count ^ (next_count >> 1);
+        fab_lane[port] <= return_lane + {3'd0, return_lanes} + 5'd1;
       end
     end
   end
@@ -96,15 +148,46 @@ module staging (
     .sync_out (core_count_gray)
   );
 
+  logic [9:0] synced_count [16];
+
   always_comb begin
     for (int port = 0; port < 16; port++) begin
       logic [9:0] gray;
       gray = core_count_gray[10 * port +: 10];
       for (int bit_index = 0; bit_index < 10; bit_index++) begin
-        write_count[port][bit_index] = ^(gray >> bit_index);
+        synced_count[port][bit_index] = ^(gray >> bit_index);
       end
     end
   end
+
+  // written lanes: the lane count of each return that the write count shows, one return a cycle. The core
+  // clock is faster than the fab clock, so the count moves by at most one while the region is open.
+  logic [9:0]  seen_count [16];
+  logic [9:0]  seen_lanes [16];
+  logic [15:0] seen_step;
+  logic [2:0]  step_lanes [16];
+
+  always_comb begin
+    for (int port = 0; port < 16; port++) begin
+      seen_step[port] = seen_count[port] != synced_count[port];
+      step_lanes[port] = {1'b0, lane_table[port][2 * seen_count[port][3:0] +: 2]} + 3'd1;
+      written_lanes[port] = seen_lanes[port] + (seen_step[port] ? {7'd0, step_lanes[port]} : 10'd0);
+    end
+  end
+
+  always_ff @(posedge clk_segment) begin
+    for (int port = 0; port < 16; port++) begin
+      if (core_reset || fab_down) begin
+        seen_count[port] <= '0;
+        seen_lanes[port] <= '0;
+      end else if (seen_step[port]) begin
+        seen_count[port] <= seen_count[port] + 10'd1;
+        seen_lanes[port] <= written_lanes[port];
+      end
+    end
+  end
+
+  assign write_count = seen_count;
 
   // read pointers
   always_ff @(posedge clk_stage_read) begin
@@ -112,18 +195,18 @@ module staging (
       if (core_reset || fab_down) begin
         read_count[port] <= '0;
       end else if (free_valid && free_port == port[3:0]) begin
-        read_count[port] <= read_count[port] + {8'd0, free_rows};
+        read_count[port] <= read_count[port] + {7'd0, free_lanes};
       end
     end
   end
 
-  // lanes: lane i holds bytes 8i to 8i+7 of each row
+  // register file i holds lane i of each staging row
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
     regfile_staging u_lane (
       .write_clk     (clk_fab),
-      .write_enable  (return_valid),
-      .write_address ({return_port, fab_count[return_port][2:0]}),
-      .write_data    (return_data[255 - 64 * lane -: 64]),
+      .write_enable  (lane_write[lane]),
+      .write_address ({return_port, lane_row[lane]}),
+      .write_data    (lane_data[lane]),
       .read_clk      (clk_stage_read),
       .read_enable   (read_enable[lane]),
       .read_address  (read_address[lane]),
