@@ -381,10 +381,13 @@ Freeing at select is safe because no return can arrive in the two cycles
 before the staging read of that pull.
 
 For a fragment that starts when the ring is full of its frame, the first row
-not yet staged begins at least 29 lanes (232 bytes) after the fragment's
-first byte, so it is needed no sooner than the 160-cycle bound above allows,
-and its request is raised only at a free. A resumed fragment may start at any
-4-byte position of its frame, and the bound holds for every row in every case.
+not yet staged begins at least 29 lanes after the lane of the fragment's
+first byte, 228 bytes for a fragment that starts 4 bytes into a lane, so it
+is needed no sooner than the 160-cycle bound above allows, and its request is
+raised only at a free. A frame that was split resumes in the next downstream
+frame without a start check, because every row it still needs was raised at
+a free of its own ring, and the bound holds for a resume at any 4-byte
+position of the frame.
 
 Start rule
 ~~~~~~~~~~
@@ -404,7 +407,11 @@ Under the burst bound the header pull may be followed by four pulls in the
 next cycles, so the first 3 rows must be staged. Row *j* (3 to 7) is read no
 sooner than the (2\ *j* + 1)-th pull from the header, which the burst bound
 places at least 32\ *j* - 64 cycles after it, or 32\ *j* - 48 cycles when
-the header stands at byte 8 or 12 of its word and carries no payload. For
+the header stands at byte 8 or 12 of its word and carries no payload. The
+exception is a last row that holds only the frame's last 1 to 4 bytes. With
+the header at byte 8 those bytes fall at the start of a word that ends the
+frame, so the pull before loads them into the 4-byte carry, and that row
+keeps the 32\ *j* - 64 deadline. For
 each request fetch records the latest arrival at the select stage when it is
 granted: 110.7 ns (138 cycles) with an empty request queue, the loop below
 without the queueing and the raise, plus 1.25 ns for each request ahead,
@@ -412,12 +419,17 @@ counted as 2 cycles, and 2 cycles of margin. The arrival is kept by the
 staging row of the request's first lane. Where two requests start in one
 staging row, a frame's short last row and the next frame's first row, the
 later one overwrites the earlier, and because returns of one port come in
-request order its arrival also bounds the earlier one. The frame is ready
-when every row that is not staged arrives no later than its first read, with
-2 cycles allowed for the check running ahead of the header. Row 7 fills the
-4 lanes before *B*'s first lane, which hold *A*'s last lane, so it is raised
-as a refill when the pull that ends *A* frees that lane and arrives within
-the 156-cycle loop, against 32 x 7 - 64 = 160 cycles.
+request order its arrival also bounds the earlier one. An entry is read only
+for a row that has been granted and pushed, because an older request's entry
+for the same staging row would look in time. The frame is ready when each of
+rows 3 to 6 that is not staged has been granted and arrives no later than
+its first read, with 2 cycles allowed for the check running ahead of the
+header. Row 7 fills the 4 lanes before *B*'s first lane, which hold *A*'s
+last lane. It passes when it has been granted or when the ring has no room
+for a full row while rows 0 to 6 are granted, since only *A*'s last lanes
+can then hold it back. It is raised as a refill, ahead of every prefetch,
+when the pull that ends *A* frees those lanes, and arrives within the
+156-cycle loop, against 32 x 7 - 64 = 160 cycles.
 
 With the grant of row *j* at least 8 (28 - 4\ *j*) - 7 bytes of the port
 before the header, the rule needs 203 - 32\ *j* cycles plus 2 for each
@@ -434,20 +446,30 @@ Gb/s of idle frames of release 1.1 (``runs/queue-1.rst``).
 The workload run should therefore send idle frames well under the 1.6 Gb/s
 goal, and its payload should rise by about the idle frames removed, from
 154.21 Gb/s towards the 155.78 Gb/s that headers, padding and the fill at
-downstream frame ends leave. The run record of the change gives the measured
-figures.
+downstream frame ends leave. The traffic manager model of the workload run
+answers a read within the 100 ns bound at random, so the figures hold at
+the mean latency, not at the bound. The rule still counts time from the
+header alone, so a burst of pulls just before a header can cost one or two
+idle frames at that boundary. Measured on the workload run, seeds 1 to 8,
+the idle frames are 0.06 to 0.15 Gb/s and the payload 155.57 to 156.03 Gb/s
+(``runs/queue-2.rst``).
 
 Cost
 ~~~~
 
 The table holds 16 x 16 x 2 flops behind one write-enable clock gate for each
-port, the fab lane pointers 16 x 5 flops, the written lanes and the requests
-seen 16 x 14 flops and the issued lanes 16 x 10 flops, about 1,000 flops and
-about 350 um2 of standard cells with their multiplexers and adders. That is
-more than the 165 um2 between release 1.1 and the area goal, so the area must
-be recovered elsewhere (the hold buffers) or recorded. The fab lane pointers
-and the rotation add a 4-way multiplexer on the return data, between the
-return register and the register files.
+port, in the ``segment`` region. The fab lane pointers add 16 x 5 flops, the
+written lanes 16 x 10 and the issued lanes 16 x 10. Because a port never has
+more than 15 requests outstanding, the write count that crosses to the core,
+the request numbers and the requests seen need only 4 bits, where release
+1.1 crossed a 10-bit row count, so the change adds 543 flops in all. The fab
+lane pointers and the rotation add a 4-way multiplexer on the 256 return
+bits between the return register and the register files. Synthesis gives
+756 um2 more standard cells than release 1.1 (30,543.9 to 31,299.9 um2 with
+the macros, before the scan swap), and the starting utilization of the
+frozen outline rises to 71.0%, above the 70% to which routing had been
+tried. The hold buffers are added after the floorplan and cannot recover
+that figure.
 
 Flush, reset and underrun
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -456,7 +478,9 @@ A fab reset or a stop of the core domain clears the write count and the fab
 lane pointers on the fab side, and the request numbers, issued lanes,
 written lanes and read lanes on the core side, as the row counts were
 cleared before, so each ring restarts at lane 0 on both sides. Frames whose
-first row was requested are dropped as before. A core reset alone clears the
+first row was requested are dropped as before. The rest of a dropped frame's
+open fragment is sent as zero bytes and frees no lanes, so the read lanes
+stay at 0 until the port's next frame. A core reset alone clears the
 core side while the fab side is flushed through the crossing, and the flush
 ends before the core domain requests again. Beyond the burst bound or the
 latency bound a word can find its bytes missing. It is then sent with zero

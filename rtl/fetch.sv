@@ -31,7 +31,7 @@ module fetch
   output logic [63:0]  entry_fetched,
 
   input  logic [9:0]  read_count [16],
-  input  logic [9:0]  write_count [16],
+  input  logic [3:0]  write_count [16],
   input  logic [9:0]  written_lanes [16],
 
   // lane count of each request, for the staging writes
@@ -49,11 +49,9 @@ module fetch
 
   logic [9:0]  fetch_row [32];
   logic [9:0]  frame_rows [32];
-  logic [1:0]  last_lanes [32];
-  logic [9:0]  issue_count [16];
+  logic [3:0]  issue_count [16];
   logic [9:0]  issue_lanes [16];
   logic [9:0]  entry_rows [64];
-  logic [9:0]  entry_lanes [64];
   logic [1:0]  entry_head [16];
   logic [15:0] streaming;
   logic [8:0]  cycle;
@@ -93,14 +91,10 @@ module fetch
 
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
-      logic [13:0] last_byte;
-      last_byte = slot_info[slot].length - 14'd1;
       frame_rows[slot] = {1'b0, slot_info[slot].length[13:5]} + {9'd0, slot_info[slot].length[4:0] != '0};
-      last_lanes[slot] = last_byte[4:3];
     end
     for (int entry = 0; entry < ENTRIES; entry++) begin
       entry_rows[entry] = {1'b0, entry_info[entry].length[13:5]} + {9'd0, entry_info[entry].length[4:0] != '0};
-      entry_lanes[entry] = 10'(entry_info[entry].length[13:3]) + {9'd0, entry_info[entry].length[2:0] != '0};
     end
   end
 
@@ -127,6 +121,7 @@ module fetch
       logic       first;
       logic       allowed;
       logic [9:0] in_use;
+      logic [4:0] last_byte;
       logic [2:0] lanes;
       logic       room;
       logic       full;
@@ -138,10 +133,11 @@ module fetch
       first = fetch_row[slot] == '0;
       allowed = !first || slot_ready[slot];
       in_use = issue_lanes[port] - read_floor[port];
-      lanes = fetch_row[slot] + 10'd1 == frame_rows[slot] ? {1'b0, last_lanes[slot]} + 3'd1 : 3'd4;
+      last_byte = slot_info[slot].length[4:0] - 5'd1;
+      lanes = fetch_row[slot] + 10'd1 == frame_rows[slot] ? {1'b0, last_byte[4:3]} + 3'd1 : 3'd4;
 
       // lanes free for the row, and at most 15 requests of the port outstanding for the lane table
-      room = in_use + {7'd0, lanes} <= 10'(STAGING_LANES) && 10'(issue_count[port] - write_count[port]) < 10'd15;
+      room = in_use + {7'd0, lanes} <= 10'(STAGING_LANES) && 4'(issue_count[port] - write_count[port]) < 4'd15;
       full = in_use > 10'(STAGING_LANES - 4);
       request_slot[port] <= slot[0];
       request_lanes[port] <= 2'(lanes - 3'd1);
@@ -231,7 +227,7 @@ module fetch
     push_row <= fetch_row[grant_slot];
     push_first <= fetch_row[grant_slot] == '0;
     push_base <= issue_lanes[grant_port];
-    push_index <= issue_count[grant_port][3:0];
+    push_index <= issue_count[grant_port];
     push_lanes <= grant_lanes;
     push_queued <= queued;
   end
@@ -280,7 +276,7 @@ module fetch
         issue_count[port] <= '0;
         issue_lanes[port] <= '0;
       end else if (grant_valid && grant_port == port[3:0]) begin
-        issue_count[port] <= issue_count[port] + 10'd1;
+        issue_count[port] <= issue_count[port] + 4'd1;
         issue_lanes[port] <= issue_lanes[port] + {8'd0, request_lanes[port]} + 10'd1;
       end
     end
@@ -389,6 +385,7 @@ module fetch
   always_ff @(posedge clk_segment) begin
     for (int port = 0; port < PORTS; port++) begin
       logic [5:0] entry;
+      logic [13:0] length;
       logic [9:0] filled;
       logic [9:0] last_lane;
       logic       all_written;
@@ -396,7 +393,8 @@ module fetch
       logic       oldest;
       entry = {port[3:0], entry_next[port]};
       filled = written_lanes[port] - read_count[port];
-      last_lane = ring_base[entry] + entry_lanes[entry] - 10'd1;
+      length = entry_info[entry].length;
+      last_lane = ring_base[entry] + 10'(length[13:3]) + {9'd0, length[2:0] != '0} - 10'd1;
       all_written = entry_fetched[entry] && 10'(last_lane - written_lanes[port]) >= 10'd512;
       ring_full = filled > 10'd28 && filled <= 10'd32 && issue_lanes[port] == written_lanes[port];
       oldest = entry_head[port] == entry_next[port];
@@ -407,7 +405,8 @@ module fetch
   // Before it starts, a frame is also ready when each of its first eight rows is staged or will arrive in
   // time: under the burst bound row j (3 to 7) is read no sooner than 32 j - 64 cycles after the header,
   // and the check runs up to two cycles ahead of it. A header at byte 8 or 12 of its word carries no
-  // payload, which puts every row a pull later (the late view). The eighth row may still hold the last
+  // payload, which puts every row a pull later (the late view), except a last row that holds only the
+  // frame's last 4 bytes, which the pull before loads into the carry. The eighth row may still hold the last
   // lane of the frame before, which frees it by the header and is then a refill. A row counts as
   // requested once its arrival is written, a cycle after the grant. The arrival of a row is kept by the
   // staging row of its first lane; a later row of the port that starts in the same staging row
@@ -420,6 +419,7 @@ module fetch
   logic [15:0] next_open;
   logic [9:0]  next_base [16];
   logic [3:0]  next_rows [16];
+  logic [15:0] next_short_tail;
 
   always_ff @(posedge clk_segment) begin
     for (int port = 0; port < PORTS; port++) begin
@@ -429,6 +429,8 @@ module fetch
       next_open[port] <= entry_valid[entry] && !entry_started[entry];
       next_base[port] <= ring_base[entry];
       next_rows[port] <= entry_rows[entry] >= 10'd8 ? 4'd8 : entry_rows[entry][3:0];
+      next_short_tail[port] <= entry_rows[entry] <= 10'd8 && entry_info[entry].length[4:0] != '0
+                               && entry_info[entry].length[4:0] <= 5'd4;
     end
   end
 
@@ -453,7 +455,11 @@ module fetch
         logic [2:0] row;
         logic [8:0] left;
         logic [9:0] first_read;
+        logic       last_row;
+        logic       in_time;
+        logic       in_time_late;
         row = 3'(position) - next_base[port][4:2];
+        last_row = {1'b0, row} + 4'd1 == next_rows[port];
         left = arrival[port][position] - cycle;
         first_read = {2'd0, row, 5'd0};
         if ({1'b0, row} < next_rows[port] && {1'b0, row} >= written_rows) begin
@@ -464,9 +470,11 @@ module fetch
             ready = ready && ({1'b0, row} < requested_rows || ring_full);
             ready_late = ready_late && ({1'b0, row} < requested_rows || ring_full);
           end else begin
-            ready = ready && {1'b0, row} < requested_rows && (left[8] || {1'b0, left} + 10'd66 <= first_read);
+            in_time = left[8] || {1'b0, left} + 10'd66 <= first_read;
+            in_time_late = left[8] || {1'b0, left} + 10'd50 <= first_read;
+            ready = ready && {1'b0, row} < requested_rows && in_time;
             ready_late = ready_late && {1'b0, row} < requested_rows
-                         && (left[8] || {1'b0, left} + 10'd50 <= first_read);
+                         && (last_row && next_short_tail[port] ? in_time : in_time_late);
           end
         end
       end

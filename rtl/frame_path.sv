@@ -190,7 +190,7 @@ module frame_path
 
   // fetch and staging
   logic [9:0]  read_count [16];
-  logic [9:0]  write_count [16];
+  logic [3:0]  write_count [16];
   logic [9:0]  written_lanes [16];
   logic        fetch_busy;
   logic        push_valid;

@@ -22,7 +22,7 @@ module staging (
   input  logic [1:0]   push_lanes,
 
   // core side
-  output logic [9:0]   write_count [16],
+  output logic [3:0]   write_count [16],
   output logic [9:0]   written_lanes [16],
   output logic [9:0]   read_count [16],
   input  logic         free_valid,
@@ -34,8 +34,8 @@ module staging (
 );
 
   // write side
-  logic [9:0]  fab_count [16];
-  logic [159:0] fab_count_gray;
+  logic [3:0]  fab_count [16];
+  logic [63:0] fab_count_gray;
   logic        fab_flush;
   logic        accept;
 
@@ -102,7 +102,7 @@ module staging (
 
   always_comb begin
     return_lane = fab_lane[return_port];
-    return_lanes = lane_table[return_port][2 * fab_count[return_port][3:0] +: 2];
+    return_lanes = lane_table[return_port][2 * fab_count[return_port] +: 2];
     for (int lane = 0; lane < 4; lane++) begin
       logic [1:0] part;
       part = 2'(lane) - return_lane[1:0];
@@ -124,37 +124,37 @@ module staging (
 
   always_ff @(posedge count_clk) begin
     for (int port = 0; port < 16; port++) begin
-      logic [9:0] next_count;
-      next_count = fab_count[port] + 10'd1;
+      logic [3:0] next_count;
+      next_count = fab_count[port] + 4'd1;
       if (fab_flush) begin
         fab_count[port] <= '0;
-        fab_count_gray[10 * port +: 10] <= '0;
+        fab_count_gray[4 * port +: 4] <= '0;
         fab_lane[port] <= '0;
       end else if (return_valid && return_port == port[3:0]) begin
         fab_count[port] <= next_count;
-        fab_count_gray[10 * port +: 10] <= next_count ^ (next_count >> 1);
+        fab_count_gray[4 * port +: 4] <= next_count ^ (next_count >> 1);
         fab_lane[port] <= return_lane + {3'd0, return_lanes} + 5'd1;
       end
     end
   end
 
   // write pointers into the core domain
-  logic [159:0] core_count_gray;
+  logic [63:0] core_count_gray;
 
-  synchronizer #(.WIDTH(160)) u_write_count_sync (
+  synchronizer #(.WIDTH(64)) u_write_count_sync (
     .clk      (clk_segment),
     .clear    (core_reset || fab_down),
     .async_in (fab_count_gray),
     .sync_out (core_count_gray)
   );
 
-  logic [9:0] synced_count [16];
+  logic [3:0] synced_count [16];
 
   always_comb begin
     for (int port = 0; port < 16; port++) begin
-      logic [9:0] gray;
-      gray = core_count_gray[10 * port +: 10];
-      for (int bit_index = 0; bit_index < 10; bit_index++) begin
+      logic [3:0] gray;
+      gray = core_count_gray[4 * port +: 4];
+      for (int bit_index = 0; bit_index < 4; bit_index++) begin
         synced_count[port][bit_index] = ^(gray >> bit_index);
       end
     end
@@ -162,7 +162,7 @@ module staging (
 
   // written lanes: the lane count of each return that the write count shows, one return a cycle. The core
   // clock is faster than the fab clock, so the count moves by at most one while the region is open.
-  logic [9:0]  seen_count [16];
+  logic [3:0]  seen_count [16];
   logic [9:0]  seen_lanes [16];
   logic [15:0] seen_step;
   logic [2:0]  step_lanes [16];
@@ -170,7 +170,7 @@ module staging (
   always_comb begin
     for (int port = 0; port < 16; port++) begin
       seen_step[port] = seen_count[port] != synced_count[port];
-      step_lanes[port] = {1'b0, lane_table[port][2 * seen_count[port][3:0] +: 2]} + 3'd1;
+      step_lanes[port] = {1'b0, lane_table[port][2 * seen_count[port] +: 2]} + 3'd1;
       written_lanes[port] = seen_lanes[port] + (seen_step[port] ? {7'd0, step_lanes[port]} : 10'd0);
     end
   end
@@ -181,7 +181,7 @@ module staging (
         seen_count[port] <= '0;
         seen_lanes[port] <= '0;
       end else if (seen_step[port]) begin
-        seen_count[port] <= seen_count[port] + 10'd1;
+        seen_count[port] <= seen_count[port] + 4'd1;
         seen_lanes[port] <= written_lanes[port];
       end
     end

@@ -90,6 +90,11 @@ scheme = "qualified"
 from = ["u_desc_intake.u_desc_fifo.g_gated_storage.g_entry[0].word", "u_desc_intake.u_desc_fifo.g_gated_storage.g_entry[1].word", "u_desc_intake.u_desc_fifo.g_gated_storage.g_entry[2].word", "u_desc_intake.u_desc_fifo.g_gated_storage.g_entry[3].word", "u_desc_intake.u_desc_fifo.g_gated_storage.g_entry[4].word", "u_desc_intake.u_desc_fifo.g_gated_storage.g_entry[5].word", "u_desc_intake.u_desc_fifo.g_gated_storage.g_entry[6].word", "u_desc_intake.u_desc_fifo.g_gated_storage.g_entry[7].word", "u_desc_intake.u_credit_fifo.storage", "u_frame_path.u_fetch.u_request_fifo.storage"]
 reason = "FIFO words, read only below the synchronized Gray write pointer"
 
+[[crossing]]
+scheme = "qualified"
+from = ["u_frame_path.u_staging.g_table[0].entries", "u_frame_path.u_staging.g_table[1].entries", "u_frame_path.u_staging.g_table[2].entries", "u_frame_path.u_staging.g_table[3].entries", "u_frame_path.u_staging.g_table[4].entries", "u_frame_path.u_staging.g_table[5].entries", "u_frame_path.u_staging.g_table[6].entries", "u_frame_path.u_staging.g_table[7].entries", "u_frame_path.u_staging.g_table[8].entries", "u_frame_path.u_staging.g_table[9].entries", "u_frame_path.u_staging.g_table[10].entries", "u_frame_path.u_staging.g_table[11].entries", "u_frame_path.u_staging.g_table[12].entries", "u_frame_path.u_staging.g_table[13].entries", "u_frame_path.u_staging.g_table[14].entries", "u_frame_path.u_staging.g_table[15].entries"]
+reason = "lane count of each staging request, written on core_clk when the request enters the request FIFO and read on fab_clk only for a request that has left the FIFO through its synchronized Gray pointer; an entry is written again only after the core has seen its return counted"
+
 # hold and area recovery after release 1.0 (route-9: 22,420.8 um2 of standard cells, 103.8 mW on the workload at TT)
 [[goal]]
 figure = "cell_area_um2"
