@@ -246,6 +246,23 @@ $(SIM_CELLS):
 	done
 	ls $(@D)/*.v > $@
 
+# the workload run over several seeds, with the payload and idle figures that the run records compare
+SEEDS ?= 1 2 3 4 5 6 7 8
+SEEDS_DIR ?= $(BUILD)/seeds
+.PHONY: workload-seeds
+workload-seeds: SIM_THREADS = 1
+workload-seeds: $(SIM_CELLS)
+	rm -rf $(SEEDS_DIR) && mkdir -p $(SEEDS_DIR)
+	for seed in $(SEEDS); do \
+	  ( $(call simulate,$(SEEDS_DIR)/workload.$$seed.log,balloch_dsf_tb,$(SIM_CELLS),$(DESIGN_FILES) $(BENCH_FILES) +test=workload +seed=$$seed) ) & \
+	done; wait
+	for seed in $(SEEDS); do \
+	  log=$(SEEDS_DIR)/workload.$$seed.log; \
+	  grep -q '^BENCH PASS' $$log || { echo "seed $$seed: no BENCH PASS in $$log"; exit 1; }; \
+	  echo "seed $$seed payload $$(awk '/^FIGURE payload_gbps/ {print $$3}' $$log) idle $$(awk '/^FIGURE idle_gbps/ {print $$3}' $$log)" \
+	    "zero-filled $$(sed -n 's/.* \([0-9]*\) zero-filled bytes.*/\1/p' $$log)"; \
+	done
+
 # scan shift through every chain, lengths from the stitching report
 SCAN_NETLIST ?= $(BUILD)/equiv/placed.v
 SCAN_REPORT ?= $(BUILD)/place/flow.log

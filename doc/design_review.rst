@@ -8,7 +8,10 @@ while the staging size was derived. Rows T1 to T11 are the findings of a
 third review, of the plan revised to release a slot when its last row is
 requested (rows S3 and S7). Rows U1 to U10 are the findings of a fourth
 review, of the scan section revised to stitch the chains tree by tree with
-lockup latches, given only the requirements and the plan. Each row gives the failing
+lockup latches, given only the requirements and the plan. Rows V1 to V15 are
+the findings of a fifth review, of the staging, start rule and refill
+queueing sections revised to pack frames at lane granularity, given only the
+requirements and the plan. Each row gives the failing
 case that was shown, the fix taken into the plan or the interface
 specification, and the test or run that covers it. A row stays open until
 that test or run exists and passes.
@@ -415,3 +418,123 @@ that test or run exists and passes.
        ``core_clk`` is avoided.
      - plan text
      - closed
+   * - V1
+     - A burst of pulls just before a header: the start rule counts the
+       first read of each row from the header alone, so rows granted 1 to
+       63 cycles before it fail the check although they would arrive in
+       time, and the frame waits two words.
+     - low
+     - None. The cost is idle frames at the burst bound, not data.
+     - workload run (idle frames measured, ``runs/queue-2.rst``)
+     - open: accepted, 0.06 to 0.15 Gb/s of idle frames remain
+   * - V2
+     - A 64-byte frame after a 1,518-byte one, and the reverse, at the burst
+       bound.
+     - low
+     - None needed: data and the underrun status hold.
+     - frame-end offsets test (bench branch of ``runs/bench-1.rst``)
+     - open until that test runs on the packed RTL
+   * - V3
+     - A frame whose last row holds 1 to 4 bytes, with its header at byte
+       8: the pull before the word that ends the frame loads those bytes
+       into the carry, one pull earlier than the late view allows, so a
+       97-byte frame whose fourth row returns at 100 ns underruns.
+     - high
+     - Such a last row keeps the 32\ *j* - 64 deadline (fetch start check,
+       692d586). The rule was the same in release 1.1.
+     - a test with the header forced to byte 8 and the last row at the
+       latency bound (to be written)
+     - open: fixed in the RTL, not yet shown by a test
+   * - V4
+     - The plan did not say whether row 7 of a new frame is checked or
+       exempt, and an exempt row 7 needs rows 0 to 6 granted.
+     - medium
+     - Stated: row 7 passes when granted, or when the ring has no room for
+       a full row while rows 0 to 6 are granted (as the RTL does).
+     - plan text; burst and workload runs
+     - closed: plan text, runs pass with no zero-filled byte
+   * - V5
+     - A row not yet granted reads the stale arrival of an older request in
+       the same staging row and looks in time.
+     - high
+     - Stated in the plan: an arrival is read only for a row granted and
+       pushed. The RTL of release 1.1 and of the packed change checks the
+       request count before the arrival.
+     - gaps run (frames started at the burst bound with rows on their way)
+     - closed: plan text, gaps run passes
+   * - V6
+     - A fragment resumed in the next downstream frame at each lane and
+       4-byte offset.
+     - low
+     - None needed. The plan's 232 bytes is 228 for a resume 4 bytes into a
+       lane, still within the bound, and is corrected.
+     - split-point offsets test (bench branch of ``runs/bench-1.rst``)
+     - open until that test runs on the packed RTL
+   * - V7
+     - A resumed fragment would wait for its whole ring to be written.
+     - medium
+     - Stated: a split frame resumes without a start check, as the RTL has
+       done since release 1.0.
+     - split run
+     - closed: plan text, split run passes
+   * - V8
+     - Every port carrying 65-byte frames in phase: a pull can raise two
+       requests, so the plan's bound of *n*/2 + 8 refills in *n* cycles
+       does not hold and a refill can wait about 25 ns, past the loop.
+     - high
+     - None yet. The traffic was already noted in the plan as holding the
+       request queue near its depth; the prefetch limit of 3 adds 2.5 ns to
+       a refill's worst wait.
+     - a test of 16 ports of 65-byte frames in phase at the latency bound
+       (to be written)
+     - open
+   * - V9
+     - The plan did not say whether the select stage compares a register of
+       the written lanes, and the fab write path now holds the table read
+       and the rotation.
+     - medium
+     - Stated: the written lanes are combinational after the synchronizer,
+       so no register joins the loop. The fab path is timed in layout.
+     - plan text; layout timing
+     - open until a layout of the packed RTL is timed
+   * - V10
+     - The lane table crosses from ``core_clk`` to ``fab_clk`` and had no
+       crossing entry.
+     - medium
+     - A qualified crossing entry with its reason (``signoff/balloch_dsf.toml``).
+     - sign-off crossings
+     - open until a layout of the packed RTL is signed off
+   * - V11
+     - Counter widths beyond the bounds.
+     - low
+     - Stated: lane counters are 10 bits, compared modulo 1,024.
+     - underrun run
+     - closed: underrun run passes
+   * - V12
+     - Lanes freed by one word.
+     - low
+     - None needed: at most 3 (plan bound 4).
+     - workload, burst and mix runs
+     - closed
+   * - V13
+     - A fab reset with a packed row half read: the zero fill of the open
+       fragment could keep freeing lanes after the counters cleared.
+     - high
+     - Stated: a dropped frame's fill frees no lanes (as the RTL does).
+     - fab_reset run; mid-frame flush test (bench branch of
+       ``runs/bench-1.rst``)
+     - open until that test runs on the packed RTL
+   * - V14
+     - The plan's expected idle rate was not supported by a figure.
+     - low
+     - Measured and stated: 0.06 to 0.15 Gb/s on seeds 1 to 8.
+     - workload run
+     - closed: ``runs/queue-2.rst``
+   * - V15
+     - The area estimate (350 um2) was about the flops alone.
+     - high
+     - Measured: 756 um2 more in synthesis, 71.0% starting utilization of
+       the frozen outline on the first packed RTL, above the 70% of the
+       floorplan check.
+     - floorplan check
+     - open: over the check's 70%

@@ -192,6 +192,7 @@ place-and-route, simulation and equivalence tools named in
 | `make bench` | the lock, design, bench, coverage and mutant checks of the sign-off command |
 | `make power-idle`, `make power-breakdown` | idle against full-load power at TT, and its split by clock branch, unit and port |
 | `make trunk-doc`, `make picture-regions` | the trunk report document and the floorplan picture from a routed build |
+| `make workload-seeds` | the workload run on seeds 1 to 8 in the simulator, with its payload, idle and zero-filled figures |
 | `make check-cases` | each own check run once on a bad input, which it must reject |
 | `make buffers`, `make overflow` | hold and repair buffers of the routed layout by mode, corner, tree and load, with the hold buffer limits; global route overflow |
 
