@@ -87,7 +87,11 @@ module staging (
     );
     logic [31:0] entries;
     always_ff @(posedge table_clk) begin
-      entries[2 * push_index +: 2] <= push_lanes;
+      for (int entry = 0; entry < 16; entry++) begin
+        if (push_index == 4'(entry)) begin
+          entries[2 * entry +: 2] <= push_lanes;
+        end
+      end
     end
     assign lane_table[port] = entries;
   end
@@ -102,7 +106,7 @@ module staging (
 
   always_comb begin
     return_lane = fab_lane[return_port];
-    return_lanes = lane_table[return_port][2 * fab_count[return_port] +: 2];
+    return_lanes = 2'(lane_table[return_port] >> {fab_count[return_port], 1'b0});
     for (int lane = 0; lane < 4; lane++) begin
       logic [1:0] part;
       part = 2'(lane) - return_lane[1:0];
@@ -170,7 +174,7 @@ module staging (
   always_comb begin
     for (int port = 0; port < 16; port++) begin
       seen_step[port] = seen_count[port] != synced_count[port];
-      step_lanes[port] = {1'b0, lane_table[port][2 * seen_count[port] +: 2]} + 3'd1;
+      step_lanes[port] = {1'b0, 2'(lane_table[port] >> {seen_count[port], 1'b0})} + 3'd1;
       written_lanes[port] = seen_lanes[port] + (seen_step[port] ? {7'd0, step_lanes[port]} : 10'd0);
     end
   end
