@@ -21,7 +21,7 @@ module fetch
   // result queue, four entries a port at {port, entry}
   output logic [63:0]  entry_valid,
   output entry_info_t  entry_info [64],
-  output logic [9:0]   ring_base [64],
+  output logic [8:0]   ring_base [64],
   output logic [1:0]   entry_tail [16],
   input  logic [63:0]  entry_started,
   input  logic [1:0]   entry_next [16],
@@ -30,9 +30,9 @@ module fetch
   output logic [63:0]  entry_staged_late,
   output logic [63:0]  entry_fetched,
 
-  input  logic [9:0]  read_count [16],
+  input  logic [8:0]  read_count [16],
   input  logic [3:0]  write_count [16],
-  input  logic [9:0]  written_lanes [16],
+  input  logic [8:0]  written_lanes [16],
 
   // lane count of each request, for the staging writes
   output logic        push_valid,
@@ -50,14 +50,14 @@ module fetch
   logic [9:0]  fetch_row [32];
   logic [9:0]  frame_rows [32];
   logic [3:0]  issue_count [16];
-  logic [9:0]  issue_lanes [16];
+  logic [8:0]  issue_lanes [16];
   logic [9:0]  entry_rows [64];
   logic [1:0]  entry_head [16];
   logic [15:0] streaming;
   logic [8:0]  cycle;
   logic [8:0]  arrival [16][8];
 
-  logic [9:0]  read_floor [16];
+  logic [8:0]  read_floor [16];
   logic [15:0] refill_request;
   logic [15:0] prefetch_request;
   logic [15:0] request_slot;
@@ -69,14 +69,14 @@ module fetch
   logic        push_first;
   logic        push_last;
   logic [4:0]  push_source;
-  logic [9:0]  push_base;
+  logic [8:0]  push_base;
   logic [4:0]  push_queued;
   logic [1:0]  grant_lanes;
   logic [1:0]  slot_entry [32];
   logic [31:0] slot_based;
   logic [31:0] slot_entered;
   logic [31:0] slot_fetched;
-  logic [9:0]  slot_base [32];
+  logic [8:0]  slot_base [32];
   logic [15:0] allocate;
   logic        allocate_slot [16];
 
@@ -101,7 +101,7 @@ module fetch
   // an underrun can take the reader past rows still on their way, which hold their rows until written
   always_ff @(posedge clk_segment) begin
     for (int port = 0; port < PORTS; port++) begin
-      if (10'(read_count[port] - written_lanes[port]) < 10'd512) begin
+      if (9'(read_count[port] - written_lanes[port]) < 9'd256) begin
         read_floor[port] <= written_lanes[port];
       end else begin
         read_floor[port] <= read_count[port];
@@ -120,7 +120,7 @@ module fetch
       logic       needs;
       logic       first;
       logic       allowed;
-      logic [9:0] in_use;
+      logic [8:0] in_use;
       logic [4:0] last_byte;
       logic [2:0] lanes;
       logic       room;
@@ -137,8 +137,8 @@ module fetch
       lanes = fetch_row[slot] + 10'd1 == frame_rows[slot] ? {1'b0, last_byte[4:3]} + 3'd1 : 3'd4;
 
       // lanes free for the row, and at most 15 requests of the port outstanding for the lane table
-      room = in_use + {7'd0, lanes} <= 10'(STAGING_LANES) && 4'(issue_count[port] - write_count[port]) < 4'd15;
-      full = in_use > 10'(STAGING_LANES - 4);
+      room = in_use + {6'd0, lanes} <= 9'(STAGING_LANES) && 4'(issue_count[port] - write_count[port]) < 4'd15;
+      full = in_use > 9'(STAGING_LANES - 4);
       request_slot[port] <= slot[0];
       request_lanes[port] <= 2'(lanes - 3'd1);
       refill_request[port] <= needs && allowed && room && (streaming[port] || fetch_row[slot] >= 10'd7);
@@ -277,7 +277,7 @@ module fetch
         issue_lanes[port] <= '0;
       end else if (grant_valid && grant_port == port[3:0]) begin
         issue_count[port] <= issue_count[port] + 4'd1;
-        issue_lanes[port] <= issue_lanes[port] + {8'd0, request_lanes[port]} + 10'd1;
+        issue_lanes[port] <= issue_lanes[port] + {7'd0, request_lanes[port]} + 9'd1;
       end
     end
   end
@@ -386,17 +386,17 @@ module fetch
     for (int port = 0; port < PORTS; port++) begin
       logic [5:0] entry;
       logic [13:0] length;
-      logic [9:0] filled;
-      logic [9:0] last_lane;
+      logic [8:0] filled;
+      logic [8:0] last_lane;
       logic       all_written;
       logic       ring_full;
       logic       oldest;
       entry = {port[3:0], entry_next[port]};
       filled = written_lanes[port] - read_count[port];
       length = entry_info[entry].length;
-      last_lane = ring_base[entry] + 10'(length[13:3]) + {9'd0, length[2:0] != '0} - 10'd1;
-      all_written = entry_fetched[entry] && 10'(last_lane - written_lanes[port]) >= 10'd512;
-      ring_full = filled > 10'd28 && filled <= 10'd32 && issue_lanes[port] == written_lanes[port];
+      last_lane = ring_base[entry] + 9'(length[13:3]) + {8'd0, length[2:0] != '0} - 9'd1;
+      all_written = entry_fetched[entry] && 9'(last_lane - written_lanes[port]) >= 9'd256;
+      ring_full = filled > 9'd28 && filled <= 9'd32 && issue_lanes[port] == written_lanes[port];
       oldest = entry_head[port] == entry_next[port];
       rows_ready[port] <= entry_valid[entry] && (all_written || (ring_full && oldest) || entry_started[entry]);
     end
@@ -417,7 +417,7 @@ module fetch
   logic [15:0] early_ready_late;
   logic [1:0]  next_index [16];
   logic [15:0] next_open;
-  logic [9:0]  next_base [16];
+  logic [8:0]  next_base [16];
   logic [3:0]  next_rows [16];
   logic [15:0] next_short_tail;
 
@@ -436,19 +436,19 @@ module fetch
 
   always_ff @(posedge clk_segment) begin
     for (int port = 0; port < PORTS; port++) begin
-      logic [9:0] written;
-      logic [9:0] requested;
+      logic [8:0] written;
+      logic [8:0] requested;
       logic [3:0] written_rows;
       logic [3:0] requested_rows;
       logic       ring_full;
       logic       ready;
       logic       ready_late;
-      written = written_lanes[port] - next_base[port] + 10'd3;
-      requested = issue_lanes[port] - next_base[port] + 10'd3
-                  - (push_valid && push_port == port[3:0] ? {7'd0, push_lanes} + 10'd1 : 10'd0);
-      written_rows = written[9] ? 4'd0 : written >= 10'd32 ? 4'd8 : {1'b0, written[4:2]};
-      requested_rows = requested[9] ? 4'd0 : requested >= 10'd32 ? 4'd8 : {1'b0, requested[4:2]};
-      ring_full = 10'(issue_lanes[port] - read_count[port]) > 10'd28;
+      written = written_lanes[port] - next_base[port] + 9'd3;
+      requested = issue_lanes[port] - next_base[port] + 9'd3
+                  - (push_valid && push_port == port[3:0] ? {7'd0, push_lanes} + 9'd1 : 9'd0);
+      written_rows = written[8] ? 4'd0 : written >= 9'd32 ? 4'd8 : {1'b0, written[4:2]};
+      requested_rows = requested[8] ? 4'd0 : requested >= 9'd32 ? 4'd8 : {1'b0, requested[4:2]};
+      ring_full = 9'(issue_lanes[port] - read_count[port]) > 9'd28;
       ready = next_open[port] && next_index[port] == entry_next[port];
       ready_late = ready;
       for (int position = 0; position < 8; position++) begin

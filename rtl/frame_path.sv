@@ -91,7 +91,7 @@ module frame_path
   // result queue
   logic [63:0] entry_valid;
   entry_info_t entry_info [64];
-  logic [9:0]  ring_base [64];
+  logic [8:0]  ring_base [64];
   logic [1:0]  entry_tail [16];
   logic [63:0] entry_started;
   logic [1:0]  entry_next [16];
@@ -121,9 +121,9 @@ module frame_path
   logic [13:0] select_words;
   logic        select_b_resume;
   send_info_t  select_a_info;
-  logic [9:0]  select_a_base;
+  logic [8:0]  select_a_base;
   send_info_t  select_b_info;
-  logic [9:0]  select_b_base;
+  logic [8:0]  select_b_base;
   logic [15:0] record_port_id;
   logic [1:0]  record_key_index;
   logic        fragment_open;
@@ -189,9 +189,9 @@ module frame_path
   );
 
   // fetch and staging
-  logic [9:0]  read_count [16];
+  logic [8:0]  read_count [16];
   logic [3:0]  write_count [16];
-  logic [9:0]  written_lanes [16];
+  logic [8:0]  written_lanes [16];
   logic        fetch_busy;
   logic        push_valid;
   logic [3:0]  push_port;

@@ -29,10 +29,10 @@ module output_aligner
   input  logic [1:0]   record_key_index,
 
   input  send_info_t   select_a_info,
-  input  logic [9:0]   select_a_base,
+  input  logic [8:0]   select_a_base,
   input  send_info_t   select_b_info,
-  input  logic [9:0]   select_b_base,
-  input  logic [9:0]   written_lanes [16],
+  input  logic [8:0]   select_b_base,
+  input  logic [8:0]   written_lanes [16],
 
   // staging read
   output logic [3:0]   read_enable,
@@ -84,14 +84,14 @@ module output_aligner
   logic        use_b;
   logic        a_carry;
   send_info_t  source_info;
-  logic [9:0]  source_base;
+  logic [8:0]  source_base;
   logic [11:0] source_position;
   logic [2:0]  source_words;
   logic [1:0]  payload_start;
   logic        source_drop;
-  logic [10:0] ring_dword;
-  logic [7:0]  ring_row;
-  logic [7:0]  lane_row [4];
+  logic [9:0]  ring_dword;
+  logic [6:0]  ring_row;
+  logic [6:0]  lane_row [4];
   logic [3:0]  lane_needed;
   logic [2:0]  window_start;
   logic [2:0]  frees;
@@ -122,11 +122,11 @@ module output_aligner
 
     // staging rows under the 32-byte window. A frame starts on a ring lane, so its dword position is
     // added to twice its lane base.
-    ring_dword = {source_base, 1'b0} + 11'(source_position);
+    ring_dword = {source_base, 1'b0} + 10'(source_position);
     window_start = ring_dword[2:0];
-    ring_row = ring_dword[10:3];
+    ring_row = ring_dword[9:3];
     for (int lane = 0; lane < 4; lane++) begin
-      lane_row[lane] = (lane[1:0] >= window_start[2:1]) ? ring_row : ring_row + 8'd1;
+      lane_row[lane] = (lane[1:0] >= window_start[2:1]) ? ring_row : ring_row + 7'd1;
     end
     lane_needed = '0;
     for (int index = 0; index < 4; index++) begin
@@ -247,7 +247,7 @@ module output_aligner
   logic         address_valid;
   logic [3:0]   address_port;
   logic [2:0]   address_window;
-  logic [7:0]   address_row [4];
+  logic [6:0]   address_row [4];
   logic [3:0]   address_needed;
   logic         address_drop;
   logic [2:0]   address_words;
@@ -370,7 +370,7 @@ module output_aligner
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      lane_staged[lane] = 10'({address_row[lane], 2'(lane)} - written_lanes[address_port]) >= 10'd512;
+      lane_staged[lane] = 9'({address_row[lane], 2'(lane)} - written_lanes[address_port]) >= 9'd256;
     end
     underrun = address_valid && !address_drop && (address_needed & ~lane_staged) != '0;
   end

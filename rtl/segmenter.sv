@@ -26,7 +26,7 @@ module segmenter
   input  logic [31:0]  slot_valid,
   input  logic [63:0]  entry_valid,
   input  entry_info_t  entry_info [64],
-  input  logic [9:0]   ring_base [64],
+  input  logic [8:0]   ring_base [64],
   input  logic [1:0]   entry_tail [16],
   input  logic [63:0]  entry_staged,
   input  logic [63:0]  entry_staged_late,
@@ -58,9 +58,9 @@ module segmenter
   output logic [13:0] select_words,
   output logic        select_b_resume,
   output send_info_t  select_a_info,
-  output logic [9:0]  select_a_base,
+  output logic [8:0]  select_a_base,
   output send_info_t  select_b_info,
-  output logic [9:0]  select_b_base,
+  output logic [8:0]  select_b_base,
   output logic [15:0] record_port_id,
   output logic [1:0]  record_key_index,
 
@@ -245,9 +245,9 @@ module segmenter
 
   // fields of the frame in progress and of the waiting frame, copied from the queue for the select stage
   send_info_t  current_info [16];
-  logic [9:0]  current_base [16];
+  logic [8:0]  current_base [16];
   send_info_t  pending_info [16];
-  logic [9:0]  pending_base [16];
+  logic [8:0]  pending_base [16];
   logic [5:0]  pending_queue [16];
 
   // waiting frame of each port, and the entry that follows it
