@@ -240,6 +240,11 @@ proc root_domain {net depth} {
   if {$driver eq "NULL"} { return {} }
   set cell [$driver getInst]
   if {[regexp {^(DFF|SDF)} [[$cell getMaster] getName]]} { return csr_clk }
+
+  # a gate behind another gate takes the domain of its clock pin, not of the enable register
+  if {[string match ICG* [[$cell getMaster] getName]]} {
+    return [root_domain [[$cell findITerm CLK] getNet] [expr {$depth + 1}]]
+  }
   foreach iterm [$cell getITerms] {
     if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
       set found [root_domain [$iterm getNet] [expr {$depth + 1}]]
