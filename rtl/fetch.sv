@@ -30,9 +30,9 @@ module fetch
   output logic [63:0]  entry_staged_late,
   output logic [63:0]  entry_fetched,
 
-  input  logic [8:0]  read_count [16],
+  input  logic [11:0] read_count [16],
   input  logic [3:0]  write_count [16],
-  input  logic [8:0]  written_lanes [16],
+  input  logic [11:0] written_lanes [16],
 
   // lane count of each request, for the staging writes
   output logic        push_valid,
@@ -101,10 +101,10 @@ module fetch
   // an underrun can take the reader past rows still on their way, which hold their rows until written
   always_ff @(posedge clk_segment) begin
     for (int port = 0; port < PORTS; port++) begin
-      if (9'(read_count[port] - written_lanes[port]) < 9'd256) begin
-        read_floor[port] <= written_lanes[port];
+      if (12'(read_count[port] - written_lanes[port]) < 12'd2048) begin
+        read_floor[port] <= written_lanes[port][8:0];
       end else begin
-        read_floor[port] <= read_count[port];
+        read_floor[port] <= read_count[port][8:0];
       end
     end
   end
@@ -386,7 +386,7 @@ module fetch
     for (int port = 0; port < PORTS; port++) begin
       logic [5:0] entry;
       logic [13:0] length;
-      logic [8:0] filled;
+      logic [11:0] filled;
       logic [8:0] last_lane;
       logic       all_written;
       logic       ring_full;
@@ -395,8 +395,8 @@ module fetch
       filled = written_lanes[port] - read_count[port];
       length = entry_info[entry].length;
       last_lane = ring_base[entry] + 9'(length[13:3]) + {8'd0, length[2:0] != '0} - 9'd1;
-      all_written = entry_fetched[entry] && 9'(last_lane - written_lanes[port]) >= 9'd256;
-      ring_full = filled > 9'd28 && filled <= 9'd32 && issue_lanes[port] == written_lanes[port];
+      all_written = entry_fetched[entry] && 9'(last_lane - written_lanes[port][8:0]) >= 9'd256;
+      ring_full = filled > 12'd28 && filled <= 12'd32 && issue_lanes[port] == written_lanes[port][8:0];
       oldest = entry_head[port] == entry_next[port];
       rows_ready[port] <= entry_valid[entry] && (all_written || (ring_full && oldest) || entry_started[entry]);
     end
@@ -443,12 +443,12 @@ module fetch
       logic       ring_full;
       logic       ready;
       logic       ready_late;
-      written = written_lanes[port] - next_base[port] + 9'd3;
+      written = written_lanes[port][8:0] - next_base[port] + 9'd3;
       requested = issue_lanes[port] - next_base[port] + 9'd3
                   - (push_valid && push_port == port[3:0] ? {7'd0, push_lanes} + 9'd1 : 9'd0);
       written_rows = written[8] ? 4'd0 : written >= 9'd32 ? 4'd8 : {1'b0, written[4:2]};
       requested_rows = requested[8] ? 4'd0 : requested >= 9'd32 ? 4'd8 : {1'b0, requested[4:2]};
-      ring_full = 9'(issue_lanes[port] - read_count[port]) > 9'd28;
+      ring_full = 9'(issue_lanes[port] - read_floor[port]) > 9'd28;
       ready = next_open[port] && next_index[port] == entry_next[port];
       ready_late = ready;
       for (int position = 0; position < 8; position++) begin

@@ -189,9 +189,9 @@ module frame_path
   );
 
   // fetch and staging
-  logic [8:0]  read_count [16];
+  logic [11:0] read_count [16];
   logic [3:0]  write_count [16];
-  logic [8:0]  written_lanes [16];
+  logic [11:0] written_lanes [16];
   logic        fetch_busy;
   logic        push_valid;
   logic [3:0]  push_port;
@@ -311,6 +311,7 @@ module frame_path
     .record_port_id    (record_port_id),
     .record_key_index  (record_key_index),
     .written_lanes     (written_lanes),
+    .read_count        (read_count),
     .read_enable       (read_enable),
     .read_address      (read_address),
     .read_data         (read_data),

@@ -32,7 +32,8 @@ module output_aligner
   input  logic [8:0]   select_a_base,
   input  send_info_t   select_b_info,
   input  logic [8:0]   select_b_base,
-  input  logic [8:0]   written_lanes [16],
+  input  logic [11:0]  written_lanes [16],
+  input  logic [11:0]  read_count [16],
 
   // staging read
   output logic [3:0]   read_enable,
@@ -368,9 +369,15 @@ module output_aligner
   logic [3:0] lane_staged;
   logic       underrun;
 
+  // A lane's ring position is taken relative to the read count, whose 12 bits hold an underrun of a whole
+  // frame, because the 9-bit ring position alone would wrap once the reader runs 256 lanes ahead.
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      lane_staged[lane] = 9'({address_row[lane], 2'(lane)} - written_lanes[address_port]) >= 9'd256;
+      logic [8:0]  ahead;
+      logic [11:0] lead;
+      ahead = {address_row[lane], 2'(lane)} - read_count[address_port][8:0];
+      lead = {{3{ahead[8]}}, ahead} + read_count[address_port] - written_lanes[address_port];
+      lane_staged[lane] = lead[11];
     end
     underrun = address_valid && !address_drop && (address_needed & ~lane_staged) != '0;
   end

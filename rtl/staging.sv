@@ -23,8 +23,8 @@ module staging (
 
   // core side
   output logic [3:0]   write_count [16],
-  output logic [8:0]   written_lanes [16],
-  output logic [8:0]   read_count [16],
+  output logic [11:0]  written_lanes [16],
+  output logic [11:0]  read_count [16],
   input  logic         free_valid,
   input  logic [3:0]   free_port,
   input  logic [2:0]   free_lanes,
@@ -167,7 +167,7 @@ module staging (
   // written lanes: the lane count of each return that the write count shows, one return a cycle. The core
   // clock is faster than the fab clock, so the count moves by at most one while the region is open.
   logic [3:0]  seen_count [16];
-  logic [8:0]  seen_lanes [16];
+  logic [11:0] seen_lanes [16];
   logic [15:0] seen_step;
   logic [2:0]  step_lanes [16];
 
@@ -175,7 +175,7 @@ module staging (
     for (int port = 0; port < 16; port++) begin
       seen_step[port] = seen_count[port] != synced_count[port];
       step_lanes[port] = {1'b0, 2'(lane_table[port] >> {seen_count[port], 1'b0})} + 3'd1;
-      written_lanes[port] = seen_lanes[port] + (seen_step[port] ? {6'd0, step_lanes[port]} : 9'd0);
+      written_lanes[port] = seen_lanes[port] + (seen_step[port] ? {9'd0, step_lanes[port]} : 12'd0);
     end
   end
 
@@ -199,7 +199,7 @@ module staging (
       if (core_reset || fab_down) begin
         read_count[port] <= '0;
       end else if (free_valid && free_port == port[3:0]) begin
-        read_count[port] <= read_count[port] + {6'd0, free_lanes};
+        read_count[port] <= read_count[port] + {9'd0, free_lanes};
       end
     end
   end
