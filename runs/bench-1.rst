@@ -151,8 +151,9 @@ probes (``tb/dsf_probes.sv``) print ``PROBES PASS`` on all 12 runs of seed 1.
 In the sign-off command's bench (``signoff run signoff/balloch_dsf.toml
 --only lock,design,bench,coverage,mutants``, folder ``build/tb-mut-1`` before
 the change and ``build/tb-mut-2`` after, and ``--only
-lock,design,bench,coverage`` in ``build/tb-bench-1``), every run passes and
-the figures do not move:
+lock,design,bench,coverage`` in ``build/tb-bench-1``, both on the bench of
+ffe1f5c, whose successor changes only comments), every run passes and the
+figures do not move:
 
 .. list-table:: Sign-off bench, before and after
    :header-rows: 1
