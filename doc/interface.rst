@@ -213,16 +213,17 @@ on ``tm_read_data`` with the same port within 100 ns of the request leaving
 the pins. Returns of one port come in request order. Returns of different
 ports may interleave in any order.
 
-Each port owns 8 staging rows of 32 bytes. The block issues a request only
-for a staging row that is free, so read returns never need flow control.
+Each port owns 256 bytes of staging, in which its frames are packed at
+8-byte granularity. The block issues a request only when the staging space
+that the row fills is free, so read returns never need flow control.
 Rows are requested in frame order, frame by frame in the order of the port's
 descriptors, and a frame's first row is requested only after its lookup and
 translation are done. A refill is a request for a row of a fragment that is
 already open, or for the eighth or a later row of any frame. A prefetch is a
 request for one of the first seven rows of a frame that has not started.
 Within a port, rows always go in frame order. Across ports, refills are
-requested before prefetches, and at most two prefetch requests are queued in
-the whole block at any time.
+requested before prefetches, and a prefetch is queued only while at most
+three requests of the whole block are queued.
 
 PHY adaptation interface
 ------------------------
