@@ -432,8 +432,8 @@ that test or run exists and passes.
        bound.
      - low
      - None needed: data and the underrun status hold.
-     - frame-end offsets test (bench branch of ``runs/bench-1.rst``)
-     - open until that test runs on the packed RTL
+     - underrun run, phase ``bound_offsets`` (``runs/bench-1.rst``)
+     - closed: passes on the packed RTL (8a84ed5), seeds 1 to 4
    * - V3
      - A frame whose last row holds 1 to 4 bytes, with its header at byte
        8: the pull before the word that ends the frame loads those bytes
@@ -468,8 +468,8 @@ that test or run exists and passes.
      - low
      - None needed. The plan's 232 bytes is 228 for a resume 4 bytes into a
        lane, still within the bound, and is corrected.
-     - split-point offsets test (bench branch of ``runs/bench-1.rst``)
-     - open until that test runs on the packed RTL
+     - split run, phase ``resume_offsets`` (``runs/bench-1.rst``)
+     - closed: passes on the packed RTL (8a84ed5), seeds 1 to 4
    * - V7
      - A resumed fragment would wait for its whole ring to be written.
      - medium
@@ -507,9 +507,15 @@ that test or run exists and passes.
    * - V11
      - Counter widths beyond the bounds.
      - low
-     - Stated: lane counters are 10 bits, compared modulo 1,024.
-     - underrun run
-     - closed: underrun run passes
+     - The ring bases and the issued lanes are 9 bits, enough for the
+       lanes of the ring. The read and written lane counts are 12 bits, and
+       the staged check places each lane relative to the read count, so a
+       reader that runs a whole 16,383-byte frame ahead cannot wrap them.
+       With 9-bit counts alone, the short run's deliberate underrun on port
+       8 ran 265 lanes ahead and read stale bytes.
+     - short and underrun runs; an underrun of a whole long frame (to be
+       written)
+     - open until the long-frame test runs
    * - V12
      - Lanes freed by one word.
      - low
@@ -521,9 +527,9 @@ that test or run exists and passes.
        fragment could keep freeing lanes after the counters cleared.
      - high
      - Stated: a dropped frame's fill frees no lanes (as the RTL does).
-     - fab_reset run; mid-frame flush test (bench branch of
-       ``runs/bench-1.rst``)
-     - open until that test runs on the packed RTL
+     - fab_reset and core_reset runs, phase ``flush_half_read``
+       (``runs/bench-1.rst``)
+     - closed: passes on the packed RTL (8a84ed5), seeds 1 to 4
    * - V14
      - The plan's expected idle rate was not supported by a figure.
      - low
