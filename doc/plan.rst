@@ -306,10 +306,10 @@ Lane accounting
 
 A row's lane count is 4, except for a frame's last row, which has
 ceil((*length* mod 32) / 8) lanes (4 where the length is a multiple of 32).
-Fetch records the lane count of each request in a table of 16 entries a
-port, indexed by the port's request number modulo 16, when it pushes the
-request into the request FIFO. The table is read on both sides of the
-crossing.
+The lane count of each request travels with it through the request FIFO,
+and the fab side records it, as it issues the request, in a table of 16
+entries a port, indexed by the port's request number modulo 16. The table is
+read on both sides of the crossing.
 
 .. list-table:: Staging counters, each per port
    :header-rows: 1
@@ -327,6 +327,10 @@ crossing.
      - core
      - requests
      - by one at each grant
+   * - issued requests
+     - fab
+     - requests
+     - by one at each issue, the table's write index
    * - fab lane pointer
      - fab
      - lanes
@@ -346,13 +350,13 @@ crossing.
 
 The write count keeps moving by one a return, so it crosses to the core in
 Gray code through the same synchronizer as before, and the core turns it
-into written lanes. The fab side reads a table entry only for a request that
-has passed the request FIFO, so the entry was written at least two fab cycles
-earlier, and an entry is written again only for the request 16 later, which
-is not granted until the core has seen the earlier one written. A port
-therefore never has more than 15 requests outstanding. Within the bounds it
-has at most 11, with frames of 65 bytes at the burst bound (3 requests for
-every 9 lanes, 28 lanes freed in a loop).
+into written lanes. The core reads a table entry only for a return that the
+synchronized write count shows, so the entry was written before the request
+left the pins, and an entry is written again only for the request 16 later,
+which is not granted until the core has counted the earlier return. Fetch
+holds a port to at most 15 requests outstanding for this. The requests
+outstanding all lie in the port's 32 lanes, so a port has at most 11 of them,
+in frames of 65 bytes (rows of 4, 4 and 1 lanes), and the limit never binds.
 
 A request is granted when its lanes are free, that is when the issued lanes
 less the read floor plus its own lane count is at most 32. The read floor is
@@ -458,7 +462,10 @@ Cost
 ~~~~
 
 The table holds 16 x 16 x 2 flops behind one write-enable clock gate for each
-port, in the ``segment`` region. The fab lane pointers add 16 x 5 flops, the
+port, storage gates on the ``fab_clk`` tree like those of the descriptor
+FIFO. A first version wrote the table on the core side, behind gates under
+the ``segment`` gate, and the clock tree did not balance those nested gates
+(route-17). The fab lane pointers add 16 x 5 flops, the
 written lanes 16 x 10 and the issued lanes 16 x 10. Because a port never has
 more than 15 requests outstanding, the write count that crosses to the core,
 the request numbers and the requests seen need only 4 bits, where release

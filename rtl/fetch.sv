@@ -34,11 +34,10 @@ module fetch
   input  logic [3:0]  write_count [16],
   input  logic [11:0] written_lanes [16],
 
-  // lane count of each request, for the staging writes
-  output logic        push_valid,
-  output logic [3:0]  push_port,
-  output logic [3:0]  push_index,
-  output logic [1:0]  push_lanes,
+  // lane count of each request as it is issued, for the staging writes
+  output logic        request_issued,
+  output logic [3:0]  request_issue_port,
+  output logic [1:0]  request_issue_lanes,
 
   output logic        tm_read_req_valid,
   output logic [3:0]  tm_read_req_port,
@@ -64,6 +63,9 @@ module fetch
   logic [1:0]  request_lanes [16];
   logic [15:0] granted;
 
+  logic        push_valid;
+  logic [3:0]  push_port;
+  logic [1:0]  push_lanes;
   logic        push_slot;
   logic [9:0]  push_row;
   logic        push_first;
@@ -227,7 +229,6 @@ module fetch
     push_row <= fetch_row[grant_slot];
     push_first <= fetch_row[grant_slot] == '0;
     push_base <= issue_lanes[grant_port];
-    push_index <= issue_count[grant_port];
     push_lanes <= grant_lanes;
     push_queued <= queued;
   end
@@ -492,18 +493,18 @@ module fetch
   end
 
   // request fifo
-  logic [28:0] push_data;
+  logic [30:0] push_data;
   logic        issue_valid;
-  logic [28:0] issue_data;
+  logic [30:0] issue_data;
   logic        issue_pop;
   logic        fab_flush;
 
-  assign push_data = {push_port, slot_info[{push_port, push_slot}].address + {15'd0, push_row}};
+  assign push_data = {push_lanes, push_port, slot_info[{push_port, push_slot}].address + {15'd0, push_row}};
   assign fab_flush = fab_reset || core_down;
   assign issue_pop = issue_valid && !fab_quiet && !fab_stop && !fab_flush;
 
   async_fifo #(
-    .WIDTH      (29),
+    .WIDTH      (31),
     .DEPTH_LOG2 (3)
   ) u_request_fifo (
     .wr_clk   (clk_segment),
@@ -539,6 +540,10 @@ module fetch
       tm_read_req_addr <= issue_data[24:0];
     end
   end
+
+  assign request_issued = issue_pop;
+  assign request_issue_port = issue_data[28:25];
+  assign request_issue_lanes = issue_data[30:29];
 
   assign busy = push_valid;
 

@@ -193,10 +193,9 @@ module frame_path
   logic [3:0]  write_count [16];
   logic [11:0] written_lanes [16];
   logic        fetch_busy;
-  logic        push_valid;
-  logic [3:0]  push_port;
-  logic [3:0]  push_index;
-  logic [1:0]  push_lanes;
+  logic        request_issued;
+  logic [3:0]  request_issue_port;
+  logic [1:0]  request_issue_lanes;
   logic        free_valid;
   logic [3:0]  free_port;
   logic [2:0]  free_lanes;
@@ -233,10 +232,9 @@ module frame_path
     .read_count        (read_count),
     .write_count       (write_count),
     .written_lanes     (written_lanes),
-    .push_valid        (push_valid),
-    .push_port         (push_port),
-    .push_index        (push_index),
-    .push_lanes        (push_lanes),
+    .request_issued      (request_issued),
+    .request_issue_port  (request_issue_port),
+    .request_issue_lanes (request_issue_lanes),
     .tm_read_req_valid (tm_read_req_valid),
     .tm_read_req_port  (tm_read_req_port),
     .tm_read_req_addr  (tm_read_req_addr),
@@ -257,10 +255,9 @@ module frame_path
     .tm_read_data_valid (tm_read_data_valid),
     .tm_read_data_port  (tm_read_data_port),
     .tm_read_data       (tm_read_data),
-    .push_valid         (push_valid),
-    .push_port          (push_port),
-    .push_index         (push_index),
-    .push_lanes         (push_lanes),
+    .request_issued      (request_issued),
+    .request_issue_port  (request_issue_port),
+    .request_issue_lanes (request_issue_lanes),
     .write_count        (write_count),
     .written_lanes      (written_lanes),
     .read_count         (read_count),

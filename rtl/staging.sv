@@ -15,11 +15,10 @@ module staging (
   input  logic [3:0]   tm_read_data_port,
   input  logic [255:0] tm_read_data,
 
-  // lane count of each request, pushed by fetch
-  input  logic         push_valid,
-  input  logic [3:0]   push_port,
-  input  logic [3:0]   push_index,
-  input  logic [1:0]   push_lanes,
+  // lane count of each request as it is issued
+  input  logic         request_issued,
+  input  logic [3:0]   request_issue_port,
+  input  logic [1:0]   request_issue_lanes,
 
   // core side
   output logic [3:0]   write_count [16],
@@ -69,27 +68,46 @@ module staging (
     end
   end
 
-  // lane count of each request, less one, at {port, request number}. It is written on the core side when
-  // the request enters the request FIFO and read on the fab side when its return arrives, which is after
-  // the request crossed the FIFO; an entry is written again only for the request 16 later, which fetch
-  // grants only once the core has counted the earlier one written.
+  // lane count of each request, less one, at {port, request number}. It is written as the request is issued,
+  // and read on the fab side when its return arrives and on the core side once the synchronized write count
+  // shows that return. An entry is written again only for the request 16 later, which fetch grants only
+  // once the core has counted the earlier one written.
+  logic [3:0]  issue_index [16];
   logic [31:0] lane_table [16];
+  logic        issue_clk;
+
+  clock_gate u_issue_gate (
+    .clk         (clk_fab),
+    .enable      (request_issued || fab_flush),
+    .test_enable (test_mode),
+    .gated_clk   (issue_clk)
+  );
+
+  always_ff @(posedge issue_clk) begin
+    for (int port = 0; port < 16; port++) begin
+      if (fab_flush) begin
+        issue_index[port] <= '0;
+      end else if (request_issued && request_issue_port == port[3:0]) begin
+        issue_index[port] <= issue_index[port] + 4'd1;
+      end
+    end
+  end
 
   for (genvar port = 0; port < 16; port++) begin : g_table
     logic table_write;
     logic table_clk;
-    assign table_write = push_valid && push_port == port[3:0];
+    logic [31:0] entries;
+    assign table_write = request_issued && request_issue_port == port[3:0];
     clock_gate u_table_gate (
-      .clk         (clk_segment),
+      .clk         (clk_fab),
       .enable      (table_write),
       .test_enable (test_mode),
       .gated_clk   (table_clk)
     );
-    logic [31:0] entries;
     always_ff @(posedge table_clk) begin
       for (int entry = 0; entry < 16; entry++) begin
-        if (push_index == 4'(entry)) begin
-          entries[2 * entry +: 2] <= push_lanes;
+        if (issue_index[port] == 4'(entry)) begin
+          entries[2 * entry +: 2] <= request_issue_lanes;
         end
       end
     end

@@ -93,7 +93,7 @@ reason = "FIFO words, read only below the synchronized Gray write pointer"
 [[crossing]]
 scheme = "qualified"
 from = ["u_frame_path.u_staging.g_table[0].entries", "u_frame_path.u_staging.g_table[1].entries", "u_frame_path.u_staging.g_table[2].entries", "u_frame_path.u_staging.g_table[3].entries", "u_frame_path.u_staging.g_table[4].entries", "u_frame_path.u_staging.g_table[5].entries", "u_frame_path.u_staging.g_table[6].entries", "u_frame_path.u_staging.g_table[7].entries", "u_frame_path.u_staging.g_table[8].entries", "u_frame_path.u_staging.g_table[9].entries", "u_frame_path.u_staging.g_table[10].entries", "u_frame_path.u_staging.g_table[11].entries", "u_frame_path.u_staging.g_table[12].entries", "u_frame_path.u_staging.g_table[13].entries", "u_frame_path.u_staging.g_table[14].entries", "u_frame_path.u_staging.g_table[15].entries"]
-reason = "lane count of each staging request, written on core_clk when the request enters the request FIFO and read on fab_clk only for a request that has left the FIFO through its synchronized Gray pointer; an entry is written again only after the core has seen its return counted"
+reason = "lane count of each staging request, written on fab_clk as the request is issued and read on core_clk only for a return that the synchronized Gray write count shows; an entry is written again only for the request 16 later, which the core grants only after counting the earlier return"
 
 # hold and area recovery after release 1.0 (route-9: 22,420.8 um2 of standard cells, 103.8 mW on the workload at TT)
 [[goal]]
