@@ -251,7 +251,8 @@ underrun runs of seed 1; the other runs were not repeated with the probes.
 
 The sign-off command's bench and coverage (``signoff run
 signoff/balloch_dsf.toml --only design,bench,coverage``, folder
-``build/so-bench2-1``, on a6ab891) passed:
+``build/so-bench2-1``, on the bench of a6ab891, whose successors change
+only a comment and add this record and the cases) passed:
 
 .. list-table:: Sign-off bench
    :header-rows: 1
