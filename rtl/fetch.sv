@@ -54,7 +54,7 @@ module fetch
   logic [1:0]  entry_head [16];
   logic [15:0] streaming;
   logic [8:0]  cycle;
-  logic [8:0]  arrival [16][8];
+  logic [7:0]  arrival [16][8];
 
   logic [8:0]  read_floor [16];
   logic [15:0] refill_request;
@@ -100,14 +100,11 @@ module fetch
     end
   end
 
-  // an underrun can take the reader past rows still on their way, which hold their rows until written
-  always_ff @(posedge clk_segment) begin
+  // an underrun can take the reader past lanes still on their way, which hold their lanes until written
+  always_comb begin
     for (int port = 0; port < PORTS; port++) begin
-      if (12'(read_count[port] - written_lanes[port]) < 12'd2048) begin
-        read_floor[port] <= written_lanes[port][8:0];
-      end else begin
-        read_floor[port] <= read_count[port][8:0];
-      end
+      read_floor[port] = 12'(read_count[port] - written_lanes[port]) < 12'd2048 ? written_lanes[port][8:0]
+                                                                              : read_count[port][8:0];
     end
   end
 
@@ -286,7 +283,7 @@ module fetch
   // latest arrival of each staging row at the select stage: 110.7 ns after the grant with an empty
   // request queue (push, pointer crossing, issue, read latency, return register, staging write and
   // write pointer crossing), and 1.25 ns more for each request ahead, counted as two core cycles.
-  // It is written at the push, a cycle after the grant.
+  // It is written at the push, a cycle after the grant, and kept in units of two cycles, rounded up.
   always_ff @(posedge clk_segment) begin
     if (core_reset) begin
       cycle <= '0;
@@ -294,7 +291,7 @@ module fetch
       cycle <= cycle + 9'd1;
     end
     if (push_valid) begin
-      arrival[push_port][push_base[4:2]] <= cycle + 9'd139 + {3'd0, push_queued, 1'b0};
+      arrival[push_port][push_base[4:2]] <= cycle[8:1] + 8'd70 + {3'd0, push_queued};
     end
   end
 
@@ -461,7 +458,7 @@ module fetch
         logic       in_time_late;
         row = 3'(position) - next_base[port][4:2];
         last_row = {1'b0, row} + 4'd1 == next_rows[port];
-        left = arrival[port][position] - cycle;
+        left = {arrival[port][position] - cycle[8:1], 1'b0};
         first_read = {2'd0, row, 5'd0};
         if ({1'b0, row} < next_rows[port] && {1'b0, row} >= written_rows) begin
           if (row < 3'd3) begin
