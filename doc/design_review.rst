@@ -442,9 +442,11 @@ that test or run exists and passes.
      - high
      - Such a last row keeps the 32\ *j* - 64 deadline (fetch start check,
        692d586). The rule was the same in release 1.1.
-     - a test with the header forced to byte 8 and the last row at the
-       latency bound (to be written)
-     - open: fixed in the RTL, not yet shown by a test
+     - short run, phase ``short_tails`` (``runs/bench-2.rst``)
+     - closed: passes on seeds 1 to 8. The fault was not reproduced within
+       the bounds: an RTL copy without the exception also passes, because
+       the arrival estimate holds more margin, and fails once rows return
+       5 ns past the bound. The exception is kept.
    * - V4
      - The plan did not say whether row 7 of a new frame is checked or
        exempt, and an exempt row 7 needs rows 0 to 6 granted.
@@ -485,9 +487,10 @@ that test or run exists and passes.
      - None yet. The traffic was already noted in the plan as holding the
        request queue near its depth; the prefetch limit of 3 adds 2.5 ns to
        a refill's worst wait.
-     - a test of 16 ports of 65-byte frames in phase at the latency bound
-       (to be written)
-     - open
+     - split run, phase ``aligned_short_frames`` (``runs/bench-2.rst``)
+     - open: no underrun on seeds 1 to 8, but the phase also passes on RTL
+       copies with refills given no priority or with a prefetch limit of 7,
+       so it does not load the bound that the row describes
    * - V9
      - The plan did not say whether the select stage compares a register of
        the written lanes, and the fab write path now holds the table read
@@ -513,9 +516,9 @@ that test or run exists and passes.
        reader that runs a whole 16,383-byte frame ahead cannot wrap them.
        With 9-bit counts alone, the short run's deliberate underrun on port
        8 ran 265 lanes ahead and read stale bytes.
-     - short and underrun runs; an underrun of a whole long frame (to be
-       written)
-     - open until the long-frame test runs
+     - short run; underrun run, phase ``long_underrun`` (``runs/bench-2.rst``)
+     - closed: the reader runs 641 lanes ahead and every later frame is
+       exact; an RTL copy with a 9-bit staged check reads stale bytes
    * - V12
      - Lanes freed by one word.
      - low
@@ -539,8 +542,8 @@ that test or run exists and passes.
    * - V15
      - The area estimate (350 um2) was about the flops alone.
      - high
-     - Measured: 756 um2 more in synthesis, 71.0% starting utilization of
-       the frozen outline on the first packed RTL, above the 70% of the
-       floorplan check.
+     - Measured: 1,097 um2 more in synthesis and 71.0% starting utilization
+       on the first packed RTL. Narrower counts, a combinational read floor
+       and 8-bit arrival times took it to 557.8 um2 and 69.8%.
      - floorplan check
-     - open: over the check's 70%
+     - closed: 69.8% at 62899e7, the floorplan check passes

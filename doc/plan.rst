@@ -419,7 +419,8 @@ keeps the 32\ *j* - 64 deadline. For
 each request fetch records the latest arrival at the select stage when it is
 granted: 110.7 ns (138 cycles) with an empty request queue, the loop below
 without the queueing and the raise, plus 1.25 ns for each request ahead,
-counted as 2 cycles, and 2 cycles of margin. The arrival is kept by the
+counted as 2 cycles, and 2 cycles of margin, kept in units of two cycles
+and rounded up. The arrival is kept by the
 staging row of the request's first lane. Where two requests start in one
 staging row, a frame's short last row and the next frame's first row, the
 later one overwrites the earlier, and because returns of one port come in
@@ -465,18 +466,21 @@ The table holds 16 x 16 x 2 flops behind one write-enable clock gate for each
 port, storage gates on the ``fab_clk`` tree like those of the descriptor
 FIFO. A first version wrote the table on the core side, behind gates under
 the ``segment`` gate, and the clock tree did not balance those nested gates
-(route-17). The fab lane pointers add 16 x 5 flops, the
-written lanes 16 x 10 and the issued lanes 16 x 10. Because a port never has
-more than 15 requests outstanding, the write count that crosses to the core,
-the request numbers and the requests seen need only 4 bits, where release
-1.1 crossed a 10-bit row count, so the change adds 543 flops in all. The fab
-lane pointers and the rotation add a 4-way multiplexer on the 256 return
-bits between the return register and the register files. Synthesis gives
-756 um2 more standard cells than release 1.1 (30,543.9 to 31,299.9 um2 with
-the macros, before the scan swap), and the starting utilization of the
-frozen outline rises to 71.0%, above the 70% to which routing had been
-tried. The hold buffers are added after the floorplan and cannot recover
-that figure.
+(route-17). The fab side adds 16 x 4 flops of issued requests and 16 x 5
+of lane pointers, the core side 16 x 12 of written lanes and 16 x 9 of
+issued lanes. Because a port never has more than 15 requests outstanding,
+the write count that crosses to the core, the request numbers and the
+requests seen need only 4 bits, where release 1.1 crossed a 10-bit row
+count. The ring bases are 9 bits, and the read and written lane counts 12
+bits, for an underrun of a whole frame. The read floor is combinational,
+and the arrival times are 8 bits in units of two cycles. The change then
+adds 228 flops in all, and the rotation a 4-way multiplexer on the 256
+return bits between the return register and the register files. Synthesis
+gives 557.8 um2 more cells than release 1.1 (30,543.9 to 31,101.7 um2 with
+the macros, before the scan swap), and the floorplan check gives 69.8%
+starting utilization of the frozen outline, against its limit of 70%. The
+first packed RTL took 1,097 um2 and 71.0%. The hold buffers are added after
+the floorplan and cannot recover that figure.
 
 Flush, reset and underrun
 ~~~~~~~~~~~~~~~~~~~~~~~~~
