@@ -81,5 +81,35 @@ Survivors
      - the queue's port copy loads with no frame held
      - power only (``runs/mutants-2.rst``)
 
+The same checks on 62899e7, after the lane table moved to the fab side
+(cb958e9) and the bench phases of ``runs/bench-2.rst`` joined, fail the
+mutant bar for the first time: 25 of 30 caught over all modules (85%
+needed), 16 of 20 in control logic. The draw holds the survivors above and
+one more.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 50
+
+   * - Mutant
+     - Change
+     - Status
+   * - 22 (all)
+     - the test pin of lane table gate 7 inverted, so the gate stays open in
+       functional mode
+     - argued equivalent, not proven: the open gate writes the entry at the
+       port's issue index on every ``fab_clk`` cycle, but that entry is the
+       next to be written when the port's next request issues, and the
+       request 16 earlier that it held has been returned and counted on both
+       sides (fetch keeps a port to at most 15 requests outstanding). Only
+       power changes. The sign-off command sets such a mutant aside only
+       where [[inserted]] holds the input of the test pin, and
+       ``test_mode`` is a port of the RTL. The probes do not watch the
+       table gates.
+
+No bench run can show mutant 22 or any of the other survivors at the pins,
+so the mutant check stays failed at 25 of 30 on this RTL. It is listed as
+open in the README.
+
 Not run: the gate-level runs of the sign-off command (gatesim) on the packed
 RTL, which need a routed netlist.
