@@ -106,6 +106,10 @@ figure.
      - 0.04
      - 155.64
      - 159.25
+   * - packing and limit (62899e7)
+     - 0.07
+     - 155.83
+     - 159.25
 
 The packed RTL costs area. Synthesis of 692d586 gives 27,515 registers and
 31,299.9 um2 of cells with the macros, against 26,972 and 30,543.9 um2 for
@@ -118,7 +122,14 @@ took 1,097 um2, and its floorplan stage gave 71.0% starting utilization,
 above the 70% that the floorplan check holds. This figure is open (review
 row V15).
 
-Not yet done: the layout of the packed RTL, and with it its timing, power
+Later commits moved the lane table to the fab side (cb958e9) and cut the
+area to 69.8% starting utilization (62899e7, ``runs/route-17.rst``), which
+keeps the arrival times in units of two cycles. On 62899e7 the workload run
+gives 0.03 to 0.15 Gb/s of idle frames and 155.47 to 156.07 Gb/s of payload
+over seeds 1 to 8, again with no zero-filled byte, and the sign-off bench
+run 0.07 and 155.83 Gb/s (``runs/mutants-3.rst``).
+
+Not yet done at 692d586: the layout of the packed RTL, and with it its timing, power
 and routing; the review rows' own tests (V3 in particular, a short last row
 read by the carry) and a test of 65-byte frames on every port in phase
 (review row V8).
