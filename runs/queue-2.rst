@@ -123,7 +123,7 @@ above the 70% that the floorplan check holds. This figure is open (review
 row V15).
 
 Later commits moved the lane table to the fab side (cb958e9) and cut the
-area to 69.8% starting utilization (62899e7, ``runs/route-17.rst``), which
+area to 69.8% starting utilization (62899e7, ``runs/route-18.rst``), which
 keeps the arrival times in units of two cycles. On 62899e7 the workload run
 gives 0.03 to 0.15 Gb/s of idle frames and 155.47 to 156.07 Gb/s of payload
 over seeds 1 to 8, again with no zero-filled byte, and the sign-off bench
