@@ -74,16 +74,10 @@ module staging (
   // once the core has counted the earlier one written.
   logic [3:0]  issue_index [16];
   logic [31:0] lane_table [16];
-  logic        issue_clk;
 
-  clock_gate u_issue_gate (
-    .clk         (clk_fab),
-    .enable      (request_issued || fab_flush),
-    .test_enable (test_mode),
-    .gated_clk   (issue_clk)
-  );
-
-  always_ff @(posedge issue_clk) begin
+  // The issue counters stay on the fab root, because behind a gate of their own their registers, spread along
+  // the table gates, made the latest fab tree and set the fab insertion target (route-19: 362.3 ps, leaves 375.4).
+  always_ff @(posedge clk_fab) begin
     for (int port = 0; port < 16; port++) begin
       if (fab_flush) begin
         issue_index[port] <= '0;
