@@ -1,0 +1,78 @@
+route-18 and route-19: the lane table on the fab side
+=====================================================
+
+Both runs are ``make final`` (4 threads) in a work tree with an empty build
+folder, followed by the project's own checks as ``make signoff`` runs them.
+Route-18 built cb958e9, whose lane table is written on the fab side behind
+16 storage gates on the fab tree, with the issue counters behind a gate of
+their own. Route-19 built 62899e7, the same RTL with a combinational read
+floor and 8-bit arrival times, which saves 278.7 um2 of synthesized area.
+Neither was run through the sign-off command.
+
+The core tree recovered once no gate stood behind a region gate. Before
+balancing the ``segment`` tree's registers came at 303.8 to 314.4 ps on
+route-18 (route-17: 360.7 to 402.7 ps), the insertion target fell to 309.3
+ps, and the ``core_clk`` leaves ended at 270.6 to 316.1 ps with 45.5 ps of
+skew. The fab tree did not: the registers of the issue counters' gate, spread
+along the 16 table gates, came at 355.1 to 360.7 ps after their gate was
+hung, set the fab insertion target (362.3 ps on route-19) and left fab leaves
+up to 375.4 ps against the limit of 350. Commit 405aad8 moves the 64 issue
+counters onto the fab root, where the balancing delays the registers without
+a gate to the target of the gated trees.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - route-16 (release 1.1)
+     - route-18 (cb958e9)
+     - route-19 (62899e7)
+   * - starting utilization, floorplan check
+     - 68.5% (flow's figure)
+     - 70.4%, miss
+     - 69.8%
+   * - ``core_clk`` leaves, skew
+     - 292.2 to 335.8 ps, 43.6 ps
+     - 270.6 to 316.1 ps, 45.5 ps
+     - 264.9 to 323.8 ps, 58.9 ps
+   * - ``fab_clk`` leaves
+     - at most 337.5 ps
+     - at most 373.3 ps, miss
+     - 337.8 to 375.4 ps, miss
+   * - ``csr_clk`` leaves
+     - at most 349.9 ps
+     - at most 399.5 ps
+     - at most 364.9 ps
+   * - hold buffers, on scan links
+     - 7,190, 1,507
+     - 8,653 (miss), 1,698
+     - 6,712, 1,603
+   * - hold buffers on macro pins, ``core_clk`` into ``csr_clk``
+     - 1,088, not counted
+     - not counted
+     - 694, 616
+   * - global route, edges over capacity
+     - 0
+     - 5
+     - 2
+   * - SLVT share
+     - 12.81%
+     - 18.22%
+     - 11.41%
+   * - idle power, share of full load
+     - 8.93%
+     - 9.42%
+     - 8.70%
+   * - full-load power of standard cells at TT
+     - not recorded here
+     - 61.69 mW
+     - 60.21 mW
+
+On both runs the floorplan and scan check found 8 chains (3,433 and 3,399
+flops at most), 35 lockup latches and 36 trees, and the four-state check,
+the hand-off views and scan shift through every routed chain passed.
+
+Route-19 meets every trunk target but the fab leaves, and holds fewer hold
+buffers than release 1.1 with the flow of release 1.1, but its global route
+leaves 2 gcell edges over capacity and it was not timed by the sign-off
+command. The worst paths of each group were not extracted.
