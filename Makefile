@@ -385,6 +385,24 @@ $(BUFFERS_DIR)/rows.done: $(STAMPS)/buffers.sha
 buffers: $(BUFFERS_DIR)/rows.done
 	$(PYTHON) scripts/buffer_breakdown.py --dir $(BUFFERS_DIR) --hold-limit $(HOLD_BUFFER_LIMIT) --scan-limit $(SCAN_HOLD_BUFFER_LIMIT)
 
+# hold buffers by class at a stage before routing (HOLD_STAGE=cts or grt), on placement estimates as the flow's own
+# repair sees them; four sessions, two at a time, so that a layout job can run beside them
+.PHONY: hold-stage
+HOLD_STAGE ?= cts
+HOLD_STAGE_ODB = $(if $(filter grt,$(HOLD_STAGE)),$(RESULTS)/5_1_grt.odb,$(RESULTS)/4_cts.odb)
+HOLD_STAGE_DIR ?= $(BUILD)/hold_$(HOLD_STAGE)
+hold-stage:
+	rm -rf $(HOLD_STAGE_DIR) && mkdir -p $(HOLD_STAGE_DIR)
+	for corner in SS FF; do for mode in func shift; do \
+	  if [ $$corner = SS ]; then libs='$(SLOW_LIBS)'; else libs='$(FAST_LIBS)'; fi; \
+	  MODE=$$mode CORNER=$$corner LIB_FILES="$$libs" DESIGN_ODB=$(HOLD_STAGE_ODB) SPEF_FILE= SDC_FILE=constraints/$$mode.sdc \
+	    PLATFORM_DIR=$(PLATFORM_DIR) ROWS_FILE=$(HOLD_STAGE_DIR)/hold_$$mode$$corner.tsv REPAIR_FILE= \
+	    $(call run_layout_script,scripts/buffer_breakdown.tcl) > $(HOLD_STAGE_DIR)/$$mode$$corner.log 2>&1 & \
+	done; wait; done
+	grep -h '^buffer breakdown' $(HOLD_STAGE_DIR)/*.log
+	$(PYTHON) scripts/hold_classes.py --dir $(HOLD_STAGE_DIR) --label "at $(HOLD_STAGE)" --list $(HOLD_STAGE_DIR)/classes.txt \
+	  | tee $(HOLD_STAGE_DIR)/classes.rpt
+
 # doc/trunk_report.rst from a build's trunk report on the routed design and its idle power report, for the run named
 .PHONY: trunk-doc
 TRUNK_TEXT ?= $(BUILD)/trunk/final.txt
