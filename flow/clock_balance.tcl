@@ -51,7 +51,7 @@ proc leaf_nets {net} {
 # Moves the input of a pin's own buffer up the tree from a leaf until the pin comes no later than the goal, and
 # keeps the level nearest to the goal, or with early set the first level that is not late. With feed set, a second
 # buffer standing at the driver of each level feeds the pin's buffer, so that the long wire loads no net of the tree.
-proc hang_buffer {buffer leaf root pin goal {early 0} {feed 0}} {
+proc hang_buffer {buffer leaf root pin goal {early 0} {feed 0} {at_hold 0}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set moved [$block findInst [get_full_name $buffer]]
@@ -73,7 +73,7 @@ proc hang_buffer {buffer leaf root pin goal {early 0} {feed 0}} {
     $input disconnect
     $input connect [$block findNet $candidate]
     estimate_parasitics -placement
-    set arrival [get_property $pin arrival_max_rise]
+    set arrival [expr {$at_hold ? [hold_arrival $pin] : [get_property $pin arrival_max_rise]}]
     puts [format "clock level: %s on %s, %.1f ps against %.1f" [get_full_name $pin] $candidate $arrival $goal]
     if {abs($arrival - $goal) < $best_error || $early && $arrival < $goal} {
       set best $candidate
@@ -106,6 +106,36 @@ proc nearest_leaf {root x y} {
 
 proc late_arrivals {pins} {
   lmap pin $pins { get_property $pin arrival_max_rise }
+}
+
+# Hold is closed at the fast corner, where a branch with long wires keeps its wire delay while the cells speed up, so
+# a branch balanced at the slow corner can come late there. This is the late arrival of a rising clock edge at a pin
+# in the hold corner's scene (the flow's session holds both corners, and get_property gives the slow one), or in the
+# session's only scene. With clock set, only that clock's edge counts.
+set ::hold_scene ""
+foreach scene [sta::scenes] {
+  if {[$scene name] eq "fast"} { set ::hold_scene fast }
+}
+proc hold_arrival {pin {clocks ""}} {
+  if {$::hold_scene eq ""} {
+    with_output_to_variable text { report_arrival -digits 3 $pin }
+  } else {
+    with_output_to_variable text { report_arrival -scene $::hold_scene -digits 3 $pin }
+  }
+  set late ""
+  foreach {match name value} [regexp -all -inline {\((\S+) \^\) r [-0-9.]+:([-0-9.]+)} $text] {
+    if {$clocks ne "" && $name ni $clocks} continue
+    if {$late eq "" || $value > $late} { set late $value }
+  }
+  return $late
+}
+proc hold_arrivals {pins {clocks ""}} {
+  set values {}
+  foreach pin $pins {
+    set value [hold_arrival $pin $clocks]
+    if {$value ne ""} { lappend values $value }
+  }
+  return $values
 }
 
 proc midpoint {values} {
@@ -283,8 +313,32 @@ puts [format "clock balance: fab registers without a gate, %d delay buffers, lat
   [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
 
 # macro clock pins back on their region's tree
-# Each macro gets its own buffer beside its clock pin, fed from the tree level whose arrival brings the pin
-# nearest to the insertion target (for fab_clk, to its registers), because a far leaf or the pin's load alone would make it late.
+# Each macro gets its own buffer beside its clock pin, fed from a tree level, because a far leaf or the pin's load
+# alone would make it late. The macros hold their inputs for 50 ps after the clock at every corner (typical-only
+# views), so the level is chosen where hold is closed: the first level whose arrival at the fast corner is not later
+# than the mean arrival there of the registers that launch into the macro's inputs (of the pin's own clock family:
+# fab_clk for fab pins, core_clk and csr_clk for the others). Route-16 hung them at the slow corner on the domain's
+# insertion target, which left the staging regfiles' write clock 17 to 20 ps after the read-return registers that
+# feed their 256 write data pins, and 1,088 hold buffers on macro pins; the inputs have 59 to 428 ps of setup slack
+# at SS (route-16), which the earlier clock takes from.
+proc launching_clock_pins {inst_name clock_pins} {
+  set data {}
+  foreach pin [get_pins -of_objects [get_cells $inst_name] -filter "direction == input"] {
+    if {[lindex [split [get_full_name $pin] /] end] ni $clock_pins} { lappend data $pin }
+  }
+  set found {}
+  foreach start [get_fanin -to $data -startpoints_only -flat] {
+    if {[get_ports -quiet [get_full_name $start]] ne ""} continue
+    set cell [get_cells -of_objects $start]
+    if {[[[[ord::get_db_block] findInst [get_full_name $cell]] getMaster] isBlock]} continue
+    if {[get_property $start is_register_clock]} { lappend found $start }
+  }
+  return $found
+}
+set macro_pin_names {}
+foreach entry $::macro_clock_pins {
+  dict lappend macro_pin_names [lindex $entry 0] [lindex $entry 1]
+}
 set fab_centre [midpoint [late_arrivals [tree_sinks $::fab_net]]]
 foreach entry $::macro_clock_pins {
   lassign $entry inst_name pin_name root
@@ -301,9 +355,18 @@ foreach entry $::macro_clock_pins {
     -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]] \
     -buffer_name clock_macro -net_name clock_macro
   set buffer [driver_of_net [get_nets -of_objects $macro_pin]]
-  lassign [hang_buffer $buffer $leaf $root $macro_pin [expr {$root eq $::fab_net ? $fab_centre : $target}] 0 1] net error
+  set family [expr {$root eq $::fab_net ? {fab_clk} : {core_clk csr_clk}}]
+  set launch [hold_arrivals [launching_clock_pins $inst_name [dict get $macro_pin_names $inst_name]] $family]
+  if {[llength $launch]} {
+    set goal [mean $launch]
+    lassign [hang_buffer $buffer $leaf $root $macro_pin $goal 1 1 1] net error
+    puts [format "clock balance: %s/%s on %s, %.1f ps early of the mean of its %d launching registers at the hold corner (%.1f ps)" \
+      $inst_name $pin_name $net [expr {$goal - [hold_arrival $macro_pin]}] [llength $launch] $goal]
+  } else {
+    lassign [hang_buffer $buffer $leaf $root $macro_pin [expr {$root eq $::fab_net ? $fab_centre : $target}] 0 1] net error
+    puts [format "clock balance: %s/%s on %s, %.1f ps from its goal" $inst_name $pin_name $net $error]
+  }
   lappend ::balance_buffers [get_full_name $buffer]
-  puts [format "clock balance: %s/%s on %s, %.1f ps from its goal" $inst_name $pin_name $net $error]
 }
 
 estimate_parasitics -placement
