@@ -417,8 +417,13 @@ detailed_placement
 
 # scan_clk to the three tree roots
 # In shift mode scan_clk enters every tree at its root mux, which skips the csr divider, so the trees would no longer
-# line up. Each root gets its own repeated branch from the port, with delay buffers until core and fab leaves meet and
-# csr leaves keep their functional offset to core. The branches are held by dont_touch, so that repair keeps them.
+# line up. The core and fab roots each get their own repeated branch from the port, with delay buffers until their
+# leaves meet. The csr root stands beside the core root in the cluster and takes the core branch: the core's delay
+# buffers stand ahead of both muxes, and the csr root has only the delay buffers that bring its leaves to the core
+# leaves. With a branch of its own from the port, every path between core_clk and csr_clk registers in shift mode had
+# about 700 ps of clock path at SS that the two ends did not share, on which the 5% derates took about 70 ps of hold
+# (route-16: 83 hold buffers on core_clk into csr_clk paths and 490 on csr registers into the lookup and translation
+# tables' write data, all for shift mode at FF). The branches are held by dont_touch, so that repair keeps them.
 set scan_net [get_nets -of_objects [get_ports scan_clk]]
 set old_cells {}
 set scan_pins {}
@@ -447,6 +452,11 @@ dict for {domain mux} $::root_muxes {
   set pin [dict get $scan_pins $mux]
   set iterm [sta::sta_to_db_pin [get_pins $pin]]
   $iterm disconnect
+  if {$domain eq "csr"} {
+    # the csr root shares the core root's branch, from the net that feeds the core mux
+    $iterm connect [sta::sta_to_db_net [get_nets -of_objects [get_pins [dict get $scan_pins [dict get $::root_muxes core]]]]]
+    continue
+  }
   $iterm connect $scan_db_net
   # repeaters about every 40 um from the mux back to the port
   lassign [centre_of $block [get_cells $mux]] x y
@@ -480,39 +490,52 @@ while {$removed} {
   }
 }
 
-# leaf arrivals of each tree in shift mode, from a probe clock on scan_clk
-proc domain_mean {domain} {
+# leaf arrivals of each tree in shift mode, from a propagated probe clock on scan_clk, at the hold corner
+# The probe was once left ideal, which times the tree with ideal slews: that read the core leaves 150 ps and the csr
+# leaves 12 ps earlier than the shift constraints do on the same tree (route-16's), so the csr leaves, meant to keep
+# their functional offset after the core leaves, came 15 ps before them at SS. Every 8th core register stands in for
+# the 25,000 of them.
+proc domain_sinks {domain} {
   switch $domain {
     core { set nets $::region_nets }
     csr { set nets [list $::csr_net] }
     fab { set nets [list $::fab_net] }
   }
-  set arrivals {}
-  foreach net $nets { lappend arrivals {*}[late_arrivals [tree_sinks $net]] }
-  mean $arrivals
+  set sinks {}
+  foreach net $nets { lappend sinks {*}[tree_sinks $net] }
+  if {$domain eq "core"} {
+    set sinks [lmap {pin a b c d e f g} $sinks { set pin }]
+  }
+  return $sinks
 }
-proc domain_means {} {
-  dict create core [domain_mean core] csr [domain_mean csr] fab [domain_mean fab]
+foreach domain {core csr fab} {
+  set ::shift_sinks($domain) [domain_sinks $domain]
+}
+proc domain_mean {domain} {
+  mean [hold_arrivals $::shift_sinks($domain) scan_probe]
 }
 estimate_parasitics -placement
-set functional [domain_means]
 create_clock -name scan_probe -period 5000 [get_ports scan_clk]
+set_propagated_clock [get_clocks scan_probe]
 set_case_analysis 1 [get_ports test_mode]
-set offsets [dict create core 0.0 csr [expr {[dict get $functional csr] - [dict get $functional core]}] fab 0.0]
-set shift [domain_means]
-set latest [tcl::mathfunc::max {*}[lmap domain {core csr fab} { expr {[dict get $shift $domain] - [dict get $offsets $domain]} }]]
-dict for {domain mux} $::root_muxes {
+set shift [dict create core [domain_mean core] fab [domain_mean fab]]
+set latest [tcl::mathfunc::max {*}[dict values $shift]]
+# core first, whose delay buffers the csr root shares, then fab, then the csr root's own
+foreach domain {core fab csr} {
+  set mux [dict get $::root_muxes $domain]
   set pin [dict get $scan_pins $mux]
+  set pins [expr {$domain eq "core" ? [list $pin [dict get $scan_pins [dict get $::root_muxes csr]]] : [list $pin]}]
   lassign [centre_of $block [get_cells $mux]] x y
   set step 20.0
   set added 0
   set now [domain_mean $domain]
-  # csr_clk_out carries the csr root in shift mode, and its hold is timed against the core leaves, so the csr root may
-  # end a step late but not short: 10 ps short, it missed that hold by 13 ps at SS (route-14)
+  # the csr leaves go to the core leaves as measured now; csr_clk_out carries the csr root in shift mode, and its hold
+  # is timed against the registers' mean, so the csr root may end a step late but not short (route-14)
+  set goal [expr {$domain eq "csr" ? [domain_mean core] : $latest}]
   set short [expr {$domain eq "csr" ? 0.0 : $step / 2}]
-  while {$latest + [dict get $offsets $domain] - $now > $short && $added < 24} {
+  while {$goal - $now > $short && $added < 24} {
     set before $now
-    insert_buffer -load_pins [list $pin] -buffer_cell BUFx4_ASAP7_75t_L -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    insert_buffer -load_pins $pins -buffer_cell BUFx4_ASAP7_75t_L -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
       -buffer_name scan_delay -net_name scan_delay
     lappend ::scan_buffers [get_full_name [driver_of_net [get_nets -of_objects [get_pins $pin]]]]
     estimate_parasitics -placement
@@ -521,9 +544,11 @@ dict for {domain mux} $::root_muxes {
     if {$domain ne "csr"} { set short [expr {$step / 2}] }
     incr added
   }
-  puts [format "clock balance: scan_clk to the %s root, %d delay buffers, leaves %.1f ps against %.1f" $domain $added \
-    $now [expr {$latest + [dict get $offsets $domain]}]]
+  puts [format "clock balance: scan_clk to the %s root, %d delay buffers, leaves %.1f ps against %.1f at the hold corner" \
+    $domain $added $now $goal]
 }
+puts [format "clock balance: shift mode leaves at the hold corner, core %.1f, csr %.1f, fab %.1f ps" \
+  [domain_mean core] [domain_mean csr] [domain_mean fab]]
 delete_clock [get_clocks scan_probe]
 set_case_analysis 0 [get_ports test_mode]
 dict for {domain mux} $::root_muxes {
