@@ -458,14 +458,23 @@ dict for {domain mux} $::root_muxes {
     continue
   }
   $iterm connect $scan_db_net
-  # repeaters about every 40 um from the mux back to the port
+  # repeaters about every 40 um from the mux back to the port, first along the mux's row and then along the port's
+  # edge, so that no branch crosses the die: the fab branch once ran straight from the south-west port to the fab root
+  # in the north, over the corner of the first staging regfile, where M6 alone runs east to west (capacity 6 a gcell
+  # edge), and its wire took one of those tracks (four edges over capacity in a trial of this flow)
   lassign [centre_of $block [get_cells $mux]] x y
-  set length [expr {double(abs($x - $port_x) + abs($y - $port_y)) / $dbu}]
+  set along [expr {abs($port_x - $x)}]
+  set length [expr {double($along + abs($y - $port_y)) / $dbu}]
   set stages [expr {max(1, int(ceil($length / 40.0)))}]
   set load $pin
   for {set stage 0} {$stage < $stages} {incr stage} {
-    set share [expr {double($stage) / $stages}]
-    set location [list [expr {($x + ($port_x - $x) * $share) / $dbu}] [expr {($y + ($port_y - $y) * $share) / $dbu}]]
+    set run [expr {$length * $dbu * $stage / $stages}]
+    if {$run <= $along} {
+      set location [list [expr {($x + ($port_x > $x ? $run : -$run)) / $dbu}] [expr {double($y) / $dbu}]]
+    } else {
+      set up [expr {$run - $along}]
+      set location [list [expr {double($port_x) / $dbu}] [expr {($y + ($port_y > $y ? $up : -$up)) / $dbu}]]
+    }
     insert_buffer -load_pins [list $load] -buffer_cell BUFx6f_ASAP7_75t_L -location $location \
       -buffer_name scan_clock -net_name scan_clock
     set repeater [driver_of_net [get_nets -of_objects [get_pins $load]]]
