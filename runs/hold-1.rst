@@ -163,7 +163,10 @@ register inputs, mostly the staging write count synchronizers: on the
 routed wires the fab leaves come about 25 ps before the core leaves in
 shift mode at FF, where the tree stage had them 4 ps apart); global route
 0 edges over capacity (route-16: 0); standard cell area 21,376.5 um2
-(route-16: 21,534.5); trunk report on the routed design, every target met:
+(route-16: 21,534.5); workload power at TT (sign-off ``power``,
+``power_mw``) 103.56 mW against 103.76 on the rebuilt route-16 (signoff-13:
+103.76), leakage 1.98 against 1.99 mW; sign-off ``clocks`` passed (port
+registers within 13.2 ps of their mean, clock slew 49.8 ps); trunk report on the routed design, every target met:
 gate outputs 69.3 to 71.9 ps, leaves 334.3 / 335.7 / 348.8 ps (core, fab,
 csr), skew 62.5 / 42.4 / 7.3 ps (route-16: 43.6 / 28.7 / 8.2; the core
 minimum is now a segmentation record's clock pin, hung early), ``csr_clk_out``
@@ -216,10 +219,10 @@ Not done or not checked
   routed wires; balancing them on the routed design (cause 4) is left.
 - Setup at SS fell from +22.6 to +15.6 ps; the core leaf skew rose to
   62.5 ps within its 80 ps limit.
-- Workload power (``power_mw``), idle power, IR drop, DRC, LVS, the scan
-  shift of the routed netlist, the port-skew ``clocks`` check and the rest
-  of sign-off were not run on the final flow's layout unless a later
-  section says so; only slack and electrical were. A vectorless
-  ``report_power`` at TT (default activities) read 329.8 mW against 327.2
-  on route-16, which is no workload figure.
+- Run on the final flow's layout besides slack and electrical: sign-off
+  ``equiv``, ``structure`` and ``crossings`` (all passed; the csr root mux
+  now takes ``scan_clk`` through the core branch's buffers), ``power``
+  (above), and ``make scan-shift`` on the routed netlist (8 chains of 3,370
+  or 3,371, all passed), and ``clocks``. Not run: idle power, IR drop, DRC, LVS, the
+  hand-off views, the four-state check and the rest of sign-off.
 - The layouts were built in scratch build folders, not in a fresh clone.
