@@ -51,7 +51,7 @@ proc leaf_nets {net} {
 # Moves the input of a pin's own buffer up the tree from a leaf until the pin comes no later than the goal, and
 # keeps the level nearest to the goal, or with early set the first level that is not late. With feed set, a second
 # buffer standing at the driver of each level feeds the pin's buffer, so that the long wire loads no net of the tree.
-proc hang_buffer {buffer leaf root pin goal {early 0} {feed 0}} {
+proc hang_buffer {buffer leaf root pin goal {early 0} {feed 0} {at_hold 0}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set moved [$block findInst [get_full_name $buffer]]
@@ -73,7 +73,7 @@ proc hang_buffer {buffer leaf root pin goal {early 0} {feed 0}} {
     $input disconnect
     $input connect [$block findNet $candidate]
     estimate_parasitics -placement
-    set arrival [get_property $pin arrival_max_rise]
+    set arrival [expr {$at_hold ? [hold_arrival $pin] : [get_property $pin arrival_max_rise]}]
     puts [format "clock level: %s on %s, %.1f ps against %.1f" [get_full_name $pin] $candidate $arrival $goal]
     if {abs($arrival - $goal) < $best_error || $early && $arrival < $goal} {
       set best $candidate
@@ -106,6 +106,36 @@ proc nearest_leaf {root x y} {
 
 proc late_arrivals {pins} {
   lmap pin $pins { get_property $pin arrival_max_rise }
+}
+
+# Hold is closed at the fast corner, where a branch with long wires keeps its wire delay while the cells speed up, so
+# a branch balanced at the slow corner can come late there. This is the late arrival of a rising clock edge at a pin
+# in the hold corner's scene (the flow's session holds both corners, and get_property gives the slow one), or in the
+# session's only scene. With clock set, only that clock's edge counts.
+set ::hold_scene ""
+foreach scene [sta::scenes] {
+  if {[$scene name] eq "fast"} { set ::hold_scene fast }
+}
+proc hold_arrival {pin {clocks ""}} {
+  if {$::hold_scene eq ""} {
+    with_output_to_variable text { report_arrival -digits 3 $pin }
+  } else {
+    with_output_to_variable text { report_arrival -scene $::hold_scene -digits 3 $pin }
+  }
+  set late ""
+  foreach {match name value} [regexp -all -inline {\((\S+) \^\) r [-0-9.]+:([-0-9.]+)} $text] {
+    if {$clocks ne "" && $name ni $clocks} continue
+    if {$late eq "" || $value > $late} { set late $value }
+  }
+  return $late
+}
+proc hold_arrivals {pins {clocks ""}} {
+  set values {}
+  foreach pin $pins {
+    set value [hold_arrival $pin $clocks]
+    if {$value ne ""} { lappend values $value }
+  }
+  return $values
 }
 
 proc midpoint {values} {
@@ -283,8 +313,32 @@ puts [format "clock balance: fab registers without a gate, %d delay buffers, lat
   [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
 
 # macro clock pins back on their region's tree
-# Each macro gets its own buffer beside its clock pin, fed from the tree level whose arrival brings the pin
-# nearest to the insertion target (for fab_clk, to its registers), because a far leaf or the pin's load alone would make it late.
+# Each macro gets its own buffer beside its clock pin, fed from a tree level, because a far leaf or the pin's load
+# alone would make it late. The macros hold their inputs for 50 ps after the clock at every corner (typical-only
+# views), so the level is chosen where hold is closed: the first level whose arrival at the fast corner is not later
+# than the mean arrival there of the registers that launch into the macro's inputs (of the pin's own clock family:
+# fab_clk for fab pins, core_clk and csr_clk for the others). Route-16 hung them at the slow corner on the domain's
+# insertion target, which left the staging regfiles' write clock 17 to 20 ps after the read-return registers that
+# feed their 256 write data pins, and 1,088 hold buffers on macro pins; the inputs have 59 to 428 ps of setup slack
+# at SS (route-16), which the earlier clock takes from.
+proc launching_clock_pins {inst_name clock_pins} {
+  set data {}
+  foreach pin [get_pins -of_objects [get_cells $inst_name] -filter "direction == input"] {
+    if {[lindex [split [get_full_name $pin] /] end] ni $clock_pins} { lappend data $pin }
+  }
+  set found {}
+  foreach start [get_fanin -to $data -startpoints_only -flat] {
+    if {[get_ports -quiet [get_full_name $start]] ne ""} continue
+    set cell [get_cells -of_objects $start]
+    if {[[[[ord::get_db_block] findInst [get_full_name $cell]] getMaster] isBlock]} continue
+    if {[get_property $start is_register_clock]} { lappend found $start }
+  }
+  return $found
+}
+set macro_pin_names {}
+foreach entry $::macro_clock_pins {
+  dict lappend macro_pin_names [lindex $entry 0] [lindex $entry 1]
+}
 set fab_centre [midpoint [late_arrivals [tree_sinks $::fab_net]]]
 foreach entry $::macro_clock_pins {
   lassign $entry inst_name pin_name root
@@ -301,9 +355,18 @@ foreach entry $::macro_clock_pins {
     -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]] \
     -buffer_name clock_macro -net_name clock_macro
   set buffer [driver_of_net [get_nets -of_objects $macro_pin]]
-  lassign [hang_buffer $buffer $leaf $root $macro_pin [expr {$root eq $::fab_net ? $fab_centre : $target}] 0 1] net error
+  set family [expr {$root eq $::fab_net ? {fab_clk} : {core_clk csr_clk}}]
+  set launch [hold_arrivals [launching_clock_pins $inst_name [dict get $macro_pin_names $inst_name]] $family]
+  if {[llength $launch]} {
+    set goal [mean $launch]
+    lassign [hang_buffer $buffer $leaf $root $macro_pin $goal 1 1 1] net error
+    puts [format "clock balance: %s/%s on %s, %.1f ps early of the mean of its %d launching registers at the hold corner (%.1f ps)" \
+      $inst_name $pin_name $net [expr {$goal - [hold_arrival $macro_pin]}] [llength $launch] $goal]
+  } else {
+    lassign [hang_buffer $buffer $leaf $root $macro_pin [expr {$root eq $::fab_net ? $fab_centre : $target}] 0 1] net error
+    puts [format "clock balance: %s/%s on %s, %.1f ps from its goal" $inst_name $pin_name $net $error]
+  }
   lappend ::balance_buffers [get_full_name $buffer]
-  puts [format "clock balance: %s/%s on %s, %.1f ps from its goal" $inst_name $pin_name $net $error]
 }
 
 estimate_parasitics -placement
@@ -354,8 +417,13 @@ detailed_placement
 
 # scan_clk to the three tree roots
 # In shift mode scan_clk enters every tree at its root mux, which skips the csr divider, so the trees would no longer
-# line up. Each root gets its own repeated branch from the port, with delay buffers until core and fab leaves meet and
-# csr leaves keep their functional offset to core. The branches are held by dont_touch, so that repair keeps them.
+# line up. The core and fab roots each get their own repeated branch from the port, with delay buffers until their
+# leaves meet. The csr root stands beside the core root in the cluster and takes the core branch: the core's delay
+# buffers stand ahead of both muxes, and the csr root has only the delay buffers that bring its leaves to the core
+# leaves. With a branch of its own from the port, every path between core_clk and csr_clk registers in shift mode had
+# about 700 ps of clock path at SS that the two ends did not share, on which the 5% derates took about 70 ps of hold
+# (route-16: 83 hold buffers on core_clk into csr_clk paths and 490 on csr registers into the lookup and translation
+# tables' write data, all for shift mode at FF). The branches are held by dont_touch, so that repair keeps them.
 set scan_net [get_nets -of_objects [get_ports scan_clk]]
 set old_cells {}
 set scan_pins {}
@@ -384,15 +452,29 @@ dict for {domain mux} $::root_muxes {
   set pin [dict get $scan_pins $mux]
   set iterm [sta::sta_to_db_pin [get_pins $pin]]
   $iterm disconnect
+  if {$domain eq "csr"} {
+    # the csr root shares the core root's branch, from the net that feeds the core mux
+    $iterm connect [sta::sta_to_db_net [get_nets -of_objects [get_pins [dict get $scan_pins [dict get $::root_muxes core]]]]]
+    continue
+  }
   $iterm connect $scan_db_net
-  # repeaters about every 40 um from the mux back to the port
+  # repeaters about every 40 um from the mux back to the port, first along the mux's row and then along the port's
+  # edge, so that no branch crosses the die: the fab branch once ran straight from the south-west port to the fab root
+  # in the north, over the corner of the first staging regfile, where M6 alone runs east to west (capacity 6 a gcell
+  # edge), and its wire took one of those tracks (four edges over capacity in a trial of this flow)
   lassign [centre_of $block [get_cells $mux]] x y
-  set length [expr {double(abs($x - $port_x) + abs($y - $port_y)) / $dbu}]
+  set along [expr {abs($port_x - $x)}]
+  set length [expr {double($along + abs($y - $port_y)) / $dbu}]
   set stages [expr {max(1, int(ceil($length / 40.0)))}]
   set load $pin
   for {set stage 0} {$stage < $stages} {incr stage} {
-    set share [expr {double($stage) / $stages}]
-    set location [list [expr {($x + ($port_x - $x) * $share) / $dbu}] [expr {($y + ($port_y - $y) * $share) / $dbu}]]
+    set run [expr {$length * $dbu * $stage / $stages}]
+    if {$run <= $along} {
+      set location [list [expr {($x + ($port_x > $x ? $run : -$run)) / $dbu}] [expr {double($y) / $dbu}]]
+    } else {
+      set up [expr {$run - $along}]
+      set location [list [expr {double($port_x) / $dbu}] [expr {($y + ($port_y > $y ? $up : -$up)) / $dbu}]]
+    }
     insert_buffer -load_pins [list $load] -buffer_cell BUFx6f_ASAP7_75t_L -location $location \
       -buffer_name scan_clock -net_name scan_clock
     set repeater [driver_of_net [get_nets -of_objects [get_pins $load]]]
@@ -417,39 +499,52 @@ while {$removed} {
   }
 }
 
-# leaf arrivals of each tree in shift mode, from a probe clock on scan_clk
-proc domain_mean {domain} {
+# leaf arrivals of each tree in shift mode, from a propagated probe clock on scan_clk, at the hold corner
+# The probe was once left ideal, which times the tree with ideal slews: that read the core leaves 150 ps and the csr
+# leaves 12 ps earlier than the shift constraints do on the same tree (route-16's), so the csr leaves, meant to keep
+# their functional offset after the core leaves, came 15 ps before them at SS. Every 8th core register stands in for
+# the 25,000 of them.
+proc domain_sinks {domain} {
   switch $domain {
     core { set nets $::region_nets }
     csr { set nets [list $::csr_net] }
     fab { set nets [list $::fab_net] }
   }
-  set arrivals {}
-  foreach net $nets { lappend arrivals {*}[late_arrivals [tree_sinks $net]] }
-  mean $arrivals
+  set sinks {}
+  foreach net $nets { lappend sinks {*}[tree_sinks $net] }
+  if {$domain eq "core"} {
+    set sinks [lmap {pin a b c d e f g} $sinks { set pin }]
+  }
+  return $sinks
 }
-proc domain_means {} {
-  dict create core [domain_mean core] csr [domain_mean csr] fab [domain_mean fab]
+foreach domain {core csr fab} {
+  set ::shift_sinks($domain) [domain_sinks $domain]
+}
+proc domain_mean {domain} {
+  mean [hold_arrivals $::shift_sinks($domain) scan_probe]
 }
 estimate_parasitics -placement
-set functional [domain_means]
 create_clock -name scan_probe -period 5000 [get_ports scan_clk]
+set_propagated_clock [get_clocks scan_probe]
 set_case_analysis 1 [get_ports test_mode]
-set offsets [dict create core 0.0 csr [expr {[dict get $functional csr] - [dict get $functional core]}] fab 0.0]
-set shift [domain_means]
-set latest [tcl::mathfunc::max {*}[lmap domain {core csr fab} { expr {[dict get $shift $domain] - [dict get $offsets $domain]} }]]
-dict for {domain mux} $::root_muxes {
+set shift [dict create core [domain_mean core] fab [domain_mean fab]]
+set latest [tcl::mathfunc::max {*}[dict values $shift]]
+# core first, whose delay buffers the csr root shares, then fab, then the csr root's own
+foreach domain {core fab csr} {
+  set mux [dict get $::root_muxes $domain]
   set pin [dict get $scan_pins $mux]
+  set pins [expr {$domain eq "core" ? [list $pin [dict get $scan_pins [dict get $::root_muxes csr]]] : [list $pin]}]
   lassign [centre_of $block [get_cells $mux]] x y
   set step 20.0
   set added 0
   set now [domain_mean $domain]
-  # csr_clk_out carries the csr root in shift mode, and its hold is timed against the core leaves, so the csr root may
-  # end a step late but not short: 10 ps short, it missed that hold by 13 ps at SS (route-14)
+  # the csr leaves go to the core leaves as measured now; csr_clk_out carries the csr root in shift mode, and its hold
+  # is timed against the registers' mean, so the csr root may end a step late but not short (route-14)
+  set goal [expr {$domain eq "csr" ? [domain_mean core] : $latest}]
   set short [expr {$domain eq "csr" ? 0.0 : $step / 2}]
-  while {$latest + [dict get $offsets $domain] - $now > $short && $added < 24} {
+  while {$goal - $now > $short && $added < 24} {
     set before $now
-    insert_buffer -load_pins [list $pin] -buffer_cell BUFx4_ASAP7_75t_L -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    insert_buffer -load_pins $pins -buffer_cell BUFx4_ASAP7_75t_L -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
       -buffer_name scan_delay -net_name scan_delay
     lappend ::scan_buffers [get_full_name [driver_of_net [get_nets -of_objects [get_pins $pin]]]]
     estimate_parasitics -placement
@@ -458,9 +553,11 @@ dict for {domain mux} $::root_muxes {
     if {$domain ne "csr"} { set short [expr {$step / 2}] }
     incr added
   }
-  puts [format "clock balance: scan_clk to the %s root, %d delay buffers, leaves %.1f ps against %.1f" $domain $added \
-    $now [expr {$latest + [dict get $offsets $domain]}]]
+  puts [format "clock balance: scan_clk to the %s root, %d delay buffers, leaves %.1f ps against %.1f at the hold corner" \
+    $domain $added $now $goal]
 }
+puts [format "clock balance: shift mode leaves at the hold corner, core %.1f, csr %.1f, fab %.1f ps" \
+  [domain_mean core] [domain_mean csr] [domain_mean fab]]
 delete_clock [get_clocks scan_probe]
 set_case_analysis 0 [get_ports test_mode]
 dict for {domain mux} $::root_muxes {
