@@ -1,5 +1,5 @@
-route-18 and route-19: the lane table on the fab side
-=====================================================
+route-18 to route-20: the lane table on the fab side
+====================================================
 
 Both runs are ``make final`` (4 threads) in a work tree with an empty build
 folder, followed by the project's own checks as ``make signoff`` runs them.
@@ -76,3 +76,39 @@ Route-19 meets every trunk target but the fab leaves, and holds fewer hold
 buffers than release 1.1 with the flow of release 1.1, but its global route
 leaves 2 gcell edges over capacity and it was not timed by the sign-off
 command. The worst paths of each group were not extracted.
+
+Route-20 built 405aad8, with the issue counters on the fab root, on the
+same flow. The issue counters no longer set the fab target, but the
+read-return gate's registers then came at 344.9 to 350.5 ps and set it
+(347.7 ps), so fab leaves still reached 363.9 ps (326.5 ps at least, 37.5 ps
+of skew). The project's timing reports (``make timing``) gave the first
+setup miss of the packed RTL.
+
+.. list-table:: Route-20
+   :header-rows: 1
+
+   * - Figure
+     - route-20 (405aad8)
+   * - starting utilization
+     - 69.8%, floorplan check passes
+   * - ``core_clk`` / ``fab_clk`` / ``csr_clk`` leaves
+     - 270.1 to 320.2 / 326.5 to 363.9 (miss) / 359.1 to 369.6 ps
+   * - hold buffers, on scan links
+     - 5,574, 1,542
+   * - global route, edges over capacity
+     - 4
+   * - setup, func, SS / FF, final extraction
+     - -19.7 ps (61 endpoints) / +183.3 ps
+   * - hold, func, SS / FF
+     - +25.8 / +10.0 ps
+   * - hold, shift, SS / FF
+     - -66.8 / -26.0 ps, one endpoint each
+   * - cell area (timing report)
+     - 22,133.0 um2
+   * - idle power, full load of standard cells at TT
+     - 9.11%, 60.89 mW
+   * - SLVT share
+     - 15.33%
+
+The worst paths were not extracted. The flow of ``runs/hold-1.rst``, merged
+at 5f5bfbc, is built on this RTL as route-21.
