@@ -36,3 +36,7 @@ signoff-11,4326be8,release sign-off (stopped),not judged,not judged,-0.45 shift 
 route-16,2205af2,routed and ECO,+22.6,0,+4.4 (shift FF),0,0,142263,21534.5,244.404 x 195.480,flow of d42ff3e from an empty build folder; ECO hold in 3 passes (106 buffers); 7190 hold buffers (1507 on scan links); 8207 repair buffers; own checks all pass
 signoff-12,2205af2,release sign-off (killed),not judged,not judged,not judged,0,0,142263,not measured,244.404 x 195.480,layout of route-16 with --release; killed by the kernel for want of memory after 12 minutes with a CI rehearsal and the own checks beside it; 8 checks had passed
 signoff-13,2205af2,release sign-off,+22.6,0,+4.4 (shift FF),0,0,142263,21534.5,244.404 x 195.480,layout of route-16 with --release; SIGNOFF FAIL (28 passed; failed: goals bench_idle_gbps 1.82, pending); record check passes; power 103.76 mW; IR 0.65%; release 1.1
+route-17,8a84ed5,routed and ECO,not judged,not judged,not judged,1 gcell edge over capacity,0,not counted,not measured,244.404 x 195.480,packed staging RTL with the lane table behind gates under the segment gate; 69.8% starting utilization; trunk misses (core leaves 392.0 ps, skew 180.7 ps, fab leaves 432.7 ps); 8410 hold buffers
+route-18,cb958e9,routed and ECO,not judged,not judged,not judged,5 gcell edges over capacity,0,not counted,not measured,244.404 x 195.480,lane table on the fab side; 70.4% starting utilization (floorplan check miss); fab leaves 373.3 ps; 8653 hold buffers
+route-19,62899e7,routed and ECO,not judged,not judged,not judged,2 gcell edges over capacity,0,not counted,not measured,244.404 x 195.480,read floor combinational and 8-bit arrival times; 69.8%; fab leaves 375.4 ps (issue counters' gate); 6712 hold buffers (1603 on scan links)
+route-20,405aad8,routed and ECO,-19.7,-463.3,-66.8 (shift SS),4 gcell edges over capacity,0,not counted,22133.0,244.404 x 195.480,issue counters on the fab root; fab leaves 363.9 ps (read-return gate); 5574 hold buffers (1542 on scan links); figures from make timing
