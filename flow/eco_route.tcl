@@ -141,15 +141,25 @@ foreach inst [$block getInsts] {
   }
 }
 close_rows
-puts "eco: setup and slew repair changed [llength $changed] cells"
-if {[llength $changed]} {
-  set touched {}
-  foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { lappend touched [$net getName] }
-    }
+set touched {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { lappend touched [$net getName] }
   }
+}
+
+# The repair can take its steps back and still leave the nets it tried without their detailed wires (route-21: 676
+# nets with no cell changed), so every signal net with two or more pins and no wire is routed again as well.
+set stripped 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net getWire] ne "NULL"} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  lappend touched [$net getName]
+  incr stripped
+}
+puts "eco: setup and slew repair changed [llength $changed] cells and left $stripped nets without wires"
+if {[llength $touched]} {
   set report [file rootname $::env(ECO_DRC_REPORT)]_setup.rpt
   route_again $block [lsort -unique $touched] $report
   filler_placement $::fillers
