@@ -63,7 +63,59 @@ checkout's build folder, not in a fresh clone.
 nearest the cell estimate; no value reaches it. At 4 the design had 83,089
 synthesized and 88,369 placed cells (run place-1).
 
-## Closed and open
+## Work toward release 1.2
+
+The figures above are release 1.1's. Main has since moved on: its RTL
+packs frames in staging at 8-byte lane granularity and admits prefetches
+while up to three requests are queued (`doc/plan.rst`, section Staging and
+the refill loop; `runs/queue-2.rst`), and its flow carries the hold buffer
+fixes of `runs/hold-1.rst`. Nothing of main has been signed off as a
+release.
+
+| Figure | Release 1.1 | Main | Run |
+|---|---|---|---|
+| `bench_idle_gbps` (sign-off bench) | 1.82 Gb/s | 0.07 Gb/s | mutants-3 (62899e7) |
+| `bench_payload_gbps` | 154.21 Gb/s | 155.83 Gb/s | mutants-3 (62899e7) |
+| Workload idle frames, seeds 1 to 8 | 1.37 to 4.16 Gb/s | 0.03 to 0.15 Gb/s | `make workload-seeds` (62899e7) |
+| Coverage, lines and branches | 100%, 100% | 100%, 100% | mutants-3 |
+| Mutants caught, all / control | 26 of 30 / 16 of 20 | 25 of 30 / 16 of 20, open as a `tool:` row | mutants-3 |
+| Starting utilization (floorplan check, limit 70%) | 68.5% (flow's figure) | 69.8% | route-19, route-20 |
+| Hold buffers, on scan links | 7,190, 1,507 | 5,574, 1,542 (release 1.1's flow) | route-20 |
+| Hold buffers with the flow of hold-1, on release 1.1's RTL | 7,190 | 5,343 (55 `core_clk` into `csr_clk`, 356 on macro pins) | hold-1 |
+| `fab_clk` leaves (limit 350 ps) | at most 337.5 ps | at most 363.9 ps, **miss** | route-20 |
+| Setup, func, SS | +22.6 ps | -19.7 ps, **miss** | route-20, `make timing` |
+| Global route, gcell edges over capacity | 0 | 4, **miss** | route-20 |
+
+Open on main:
+
+- The layout of the packed RTL misses three targets on route-20: fab
+  leaves up to 363.9 ps, where the read-return gate's registers set the fab
+  insertion target; setup at SS by 19.7 ps, at the fetch request candidates
+  (`refill_request`); and 4 gcell edges over capacity. Route-21, the first
+  build with the flow of hold-1, stopped in the ECO on 676 nets that the
+  setup repair left without wires, which commit ad8ec82 mends
+  (`runs/route-18.rst`).
+- The mutant check ends at 25 of 30 on the packed RTL. All five survivors
+  change no output that the bench sees (`runs/mutants-3.rst`). The command
+  says it did not try its survivors for differences that no output uses
+  because the design is too large, so the item stands in `signoff/pending`
+  as a `tool:` row, and the probes of `tb/dsf_probes.sv` stand in: their
+  gate rule catches survivors 21 and 22 and their staging check 29.
+- Review row V8 (65-byte frames on every port in phase): the bench phase
+  shows no underrun, but it also passes on RTL copies with weaker
+  queueing, so it does not load the bound the row describes.
+- Beyond the latency bound a carried dword was once seen sent with stale
+  bytes instead of zeros, with the underrun status set (seed 2, rows 15 ns
+  late, `runs/bench-2.rst`); not analysed.
+- Two ports on one fragment record bank that split a few cycles apart can
+  send an idle frame ahead of one resume, which waits a cycle for the
+  other's record write (`runs/bench-1.rst`); the specification allows a
+  resume at once.
+- Area and power of the packed RTL: synthesis gives 557.8 um2 more cells
+  than release 1.1; the routed cell area and workload power were not
+  measured by the sign-off command.
+
+## Closed and open (release 1.1)
 
 **Not signed off.** The release sign-off of route-16 (signoff-13,
 `--release`) ends in SIGNOFF FAIL: 28 checks pass, the record check among
