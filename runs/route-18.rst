@@ -1,4 +1,4 @@
-route-18 to route-20: the lane table on the fab side
+route-18 to route-21: the lane table on the fab side
 ====================================================
 
 Both runs are ``make final`` (4 threads) in a work tree with an empty build
@@ -112,3 +112,44 @@ setup miss of the packed RTL.
 
 The worst paths were not extracted. The flow of ``runs/hold-1.rst``, merged
 at 5f5bfbc, is built on this RTL as route-21.
+
+Route-21 built 5f5bfbc, the packed RTL with the flow of ``runs/hold-1.rst``.
+Its ECO stopped on 676 nets that the setup repair had stripped of their
+detailed wires while taking all its steps back (extraction: "676 faults of
+the layout"); commit ad8ec82 routes such nets again, and the ECO and final
+stages were then run again from the routed database of the same build.
+
+.. list-table:: Route-21 (5f5bfbc, ECO of ad8ec82)
+   :header-rows: 1
+
+   * - Figure
+     - route-21
+   * - ``core_clk`` / ``fab_clk`` / ``csr_clk`` leaves
+     - 271.6 to 333.5 (skew 61.9) / 300.6 to 367.0 (miss) / 354.4 to
+       365.1 ps
+   * - hold buffers, on scan links
+     - 5,260, 1,551
+   * - hold buffers on macro pins; launched by ``core_clk`` trees and
+       captured by ``csr_clk`` trees, counted from the buffers report
+     - 444; 376
+   * - global route, edges over capacity
+     - 3
+   * - setup, func, SS / FF, final extraction
+     - -19.7 ps (35 endpoints) / +197.5 ps
+   * - hold, func, SS / FF
+     - +22.6 / +10.0 ps
+   * - hold, shift, SS / FF
+     - -20.1 / -11.2 ps, one endpoint each
+   * - cell area (timing report)
+     - 22,075.4 um2
+   * - idle power, full load of standard cells at TT
+     - 9.23%, 61.01 mW
+   * - SLVT share
+     - 14.05%
+
+Scan shift through the 8 routed chains, the four-state check and the
+hand-off views passed. The worst setup endpoint at the ECO was
+``u_frame_path.u_fetch.refill_request[9]`` (-19.0 ps), a fetch request
+candidate, whose room check the lane accounting lengthened. The single
+shift-mode hold endpoint was not traced. Open on this layout: fab leaves,
+setup at SS, global route overflow and that hold endpoint.

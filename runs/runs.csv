@@ -40,3 +40,4 @@ route-17,8a84ed5,routed and ECO,not judged,not judged,not judged,1 gcell edge ov
 route-18,cb958e9,routed and ECO,not judged,not judged,not judged,5 gcell edges over capacity,0,not counted,not measured,244.404 x 195.480,lane table on the fab side; 70.4% starting utilization (floorplan check miss); fab leaves 373.3 ps; 8653 hold buffers
 route-19,62899e7,routed and ECO,not judged,not judged,not judged,2 gcell edges over capacity,0,not counted,not measured,244.404 x 195.480,read floor combinational and 8-bit arrival times; 69.8%; fab leaves 375.4 ps (issue counters' gate); 6712 hold buffers (1603 on scan links)
 route-20,405aad8,routed and ECO,-19.7,-463.3,-66.8 (shift SS),4 gcell edges over capacity,0,not counted,22133.0,244.404 x 195.480,issue counters on the fab root; fab leaves 363.9 ps (read-return gate); 5574 hold buffers (1542 on scan links); figures from make timing
+route-21,5f5bfbc,routed and ECO,-19.7,-351.4,-20.1 (shift SS),3 gcell edges over capacity,0,not counted,22075.4,244.404 x 195.480,packed RTL with the flow of hold-1; ECO of ad8ec82 after 676 stripped nets; fab leaves 367.0 ps; 5260 hold buffers (1551 on scan links); figures from make timing
