@@ -80,21 +80,27 @@ release.
 | Coverage, lines and branches | 100%, 100% | 100%, 100% | mutants-3 |
 | Mutants caught, all / control | 26 of 30 / 16 of 20 | 25 of 30 / 16 of 20, open as a `tool:` row | mutants-3 |
 | Starting utilization (floorplan check, limit 70%) | 68.5% (flow's figure) | 69.8% | route-19, route-20 |
-| Hold buffers, on scan links | 7,190, 1,507 | 5,574, 1,542 (release 1.1's flow) | route-20 |
+| Hold buffers, on scan links (limits of issue 16: 6,000, 2,500) | 7,190, 1,507 | 5,260, 1,551 | route-21 |
+| Hold buffers on macro pins | 1,088 | 444 | route-21 |
 | Hold buffers with the flow of hold-1, on release 1.1's RTL | 7,190 | 5,343 (55 `core_clk` into `csr_clk`, 356 on macro pins) | hold-1 |
-| `fab_clk` leaves (limit 350 ps) | at most 337.5 ps | at most 363.9 ps, **miss** | route-20 |
-| Setup, func, SS | +22.6 ps | -19.7 ps, **miss** | route-20, `make timing` |
-| Global route, gcell edges over capacity | 0 | 4, **miss** | route-20 |
+| `fab_clk` leaves (limit 350 ps) | at most 337.5 ps | at most 367.0 ps, **miss** | route-21 |
+| Setup, func, SS | +22.6 ps | -19.7 ps, **miss** | route-21, `make timing` |
+| Hold, shift, SS / FF | +7.2 / +4.4 ps | -20.1 / -11.2 ps at one endpoint, **miss** | route-21, `make timing` |
+| Global route, gcell edges over capacity | 0 | 3, **miss** | route-21 |
+| CI (`.ci/run`, fresh clone, empty HOME) | 14 min 42 s at 909f764 | 7 passed in 11 min 16 s at 9721092, beside the own checks of route-21 | CI rehearsal |
 
 Open on main:
 
-- The layout of the packed RTL misses three targets on route-20: fab
-  leaves up to 363.9 ps, where the read-return gate's registers set the fab
-  insertion target; setup at SS by 19.7 ps, at the fetch request candidates
-  (`refill_request`); and 4 gcell edges over capacity. Route-21, the first
-  build with the flow of hold-1, stopped in the ECO on 676 nets that the
-  setup repair left without wires, which commit ad8ec82 mends
-  (`runs/route-18.rst`).
+- The layout of the packed RTL with the flow of hold-1 (route-21) misses
+  four targets: fab leaves up to 367.0 ps, where the read-return gate's
+  registers set the fab insertion target; setup at SS by 19.7 ps, at the
+  fetch request candidates (`refill_request`); one shift-mode hold
+  endpoint (-20.1 ps at SS), not traced; and 3 gcell edges over capacity.
+  It was not run through the sign-off command (`runs/route-18.rst`).
+- `core_clk` into `csr_clk` hold buffers: 376 on route-21 counted from the
+  buffers report's trees, against the limit of 200 of issue 16; the flow of
+  hold-1 gave 55 on release 1.1's RTL, counted by `make hold-stage`. The
+  two counts were not compared on one layout.
 - The mutant check ends at 25 of 30 on the packed RTL. All five survivors
   change no output that the bench sees (`runs/mutants-3.rst`). The command
   says it did not try its survivors for differences that no output uses
