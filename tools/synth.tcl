@@ -37,7 +37,9 @@ set_keep_registers
 read_rtl -top balloch_dsf {*}$sources
 read_sdc -read_dir /opt/signoff $sdc_file
 
-synthesize -stages $out_dir/stages
+# At the default effort the netlist missed the clock by 28 ps by the layout estimate, and the tree's derates across
+# regions then left setup 20 to 45 ps short at SS (route-21 to route-23). The high effort meets it with less area.
+synthesize -effort high -stages $out_dir/stages
 write_hints $out_dir/hints
 
 report_results
