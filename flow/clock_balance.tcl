@@ -540,7 +540,9 @@ foreach domain {core fab csr} {
   set now [domain_mean $domain]
   # the csr leaves go to the core leaves as measured now; csr_clk_out carries the csr root in shift mode, and its hold
   # is timed against the registers' mean, so the csr root may end a step late but not short (route-14)
-  set goal [expr {$domain eq "csr" ? [domain_mean core] : $latest}]
+  # That hold check also takes the derates on the clock path that the two do not share, so the csr root is aimed 25 ps
+  # past the core mean at the hold corner (route-21 missed it by 20.1 ps at SS with the leaves on the mean).
+  set goal [expr {$domain eq "csr" ? [domain_mean core] + 25.0 : $latest}]
   set short [expr {$domain eq "csr" ? 0.0 : $step / 2}]
   while {$goal - $now > $short && $added < 24} {
     set before $now

@@ -148,10 +148,20 @@ lassign [port_location $block csr_clk_out] out_x out_y
 insert_buffer -net [get_full_name $csr_net] -load_pins [get_ports csr_clk_out] -buffer_cell BUFx4_ASAP7_75t_L \
   -location [list [expr {$out_x + 3.0}] $out_y] -buffer_name clock_csr_out -net_name clock_csr_out
 
-# fab root beside its pin
+# fab root beside its pin, with a trunk buffer
+# The RVT root mux once drove the fab tree and all 26 gate feeds itself (34 fF, 261 ps slew), which put every fab leaf
+# about 100 ps late and the read-return gate's registers past the insertion limit (route-21: 367 ps against 350).
 lassign [port_location $block fab_clk] fab_x fab_y
-move_to [odb_inst $fab_root] $fab_x [expr {double([$core yMax]) / $dbu - 2 * $row_height}]
-set fab_net [get_nets -of_objects [get_pins -of_objects $fab_root -filter "direction == output"]]
+set fab_root_y [expr {double([$core yMax]) / $dbu - 2 * $row_height}]
+set fab_root_inst [odb_inst $fab_root]
+to_slvt $fab_root_inst
+move_to $fab_root_inst $fab_x $fab_root_y
+set fab_mux_net [get_nets -of_objects [get_pins -of_objects $fab_root -filter "direction == output"]]
+insert_buffer -net [get_full_name $fab_mux_net] -buffer_cell BUFx12f_ASAP7_75t_SL \
+  -location [list $fab_x [expr {$fab_root_y - 2 * $row_height}]] -buffer_name clock_fab_trunk -net_name clock_fab_trunk
+set fab_trunk [get_cells clock_fab_trunk*]
+set fab_net [get_nets -of_objects [get_pins -of_objects $fab_trunk -filter "direction == output"]]
+lappend ::clock_cluster [get_full_name $fab_root] [get_full_name $fab_trunk]
 
 # write-enable gates of the fab-side storage hang on the fab tree, and each gets a tree of its own
 set fab_gates [get_cells -quiet -of_objects [input_loads $fab_net] -filter "ref_name =~ ICG*"]

@@ -37,3 +37,9 @@ foreach port [all_outputs] {
     hold_port_buffer $net
   }
 }
+
+# setup margin for the clock tree
+# Between regions the tree takes up to about 50 ps of setup at SS, and the repair after it leaves a miss over 4% of
+# the period as it stands (route-21: +1.1 ps here, -44.7 ps after the tree, -19.7 ps routed).
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 25 -repair_tns 100
