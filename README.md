@@ -110,9 +110,6 @@ Open on main:
 - Review row V8 (65-byte frames on every port in phase): the bench phase
   shows no underrun, but it also passes on RTL copies with weaker
   queueing, so it does not load the bound the row describes.
-- Beyond the latency bound a carried dword was once seen sent with stale
-  bytes instead of zeros, with the underrun status set (seed 2, rows 15 ns
-  late, `runs/bench-2.rst`); not analysed.
 - Two ports on one fragment record bank that split a few cycles apart can
   send an idle frame ahead of one resume, which waits a cycle for the
   other's record write (`runs/bench-1.rst`); the specification allows a
