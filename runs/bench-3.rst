@@ -44,9 +44,12 @@ needed 160 cycles after its free.
 Results
 -------
 
-All runs below were made in Verilator 5.046 (``--binary --timing``) on the
-bench of 3ea7d16 and on two copies of its RTL, in a folder outside the work
-tree. The copies change only the arbitration in ``rtl/fetch.sv``:
+All runs below were made in Verilator 5.046 (``--binary --timing``), in a
+folder outside the work tree. The design was run on the bench of d8bfff7,
+which adds the phase to main, and gave the same results on the same phase
+added before the short run's ``late_tails`` phase joined main. The RTL
+copies and the latency sweep were run on that earlier bench only. The copies
+change only the arbitration in ``rtl/fetch.sv``:
 
 - no refill priority: ``request = refill_live | prefetch_live`` while at
   most 3 requests are queued, ``refill_live`` alone above that
@@ -144,9 +147,11 @@ latency sweep alone.
 Run time
 --------
 
-The 12 sign-off runs on seed 1 take 6.9 s in Verilator together. The lookup
-run with ``+queue_bound`` runs 41,500 to 43,400 core cycles on seeds 1 to 8,
-against 18,939 without it, and takes 0.7 to 1.6 s. The bench already has
+The 12 sign-off runs on seed 1 take 5.2 s in Verilator together, and each
+prints the same log as main's bench. The lookup run with ``+queue_bound``
+runs 42,133 to 43,327 core cycles on the seeds that pass, against 18,939
+without it, and takes 0.7 to 1.2 s. The failing seeds stop at the
+60,000-cycle watchdog. The bench already has
 the 12 runs that the sign-off command allows, so the phase could join it
 only through the lookup run's plusargs in ``design.json``. It is left out
 because it fails on the design.
