@@ -111,8 +111,9 @@ $(BUILD)/route/balloch_dsf.def: $(STAMPS)/route.sha
 	$(call write_def,$(RESULTS)/5_route.odb,$@)
 
 # ECO on the routed database: nets that the router's report still names are routed again, and register inputs
-# short of shift-mode hold at FF get delay buffers
-$(STAMPS)/eco.sha: $(BUILD)/route/balloch_dsf.def flow/eco_route.tcl constraints/func.sdc constraints/shift.sdc
+# short of shift-mode hold at FF get delay buffers; then register inputs and output ports short of shift-mode hold,
+# one corner a session as sign-off times them
+$(STAMPS)/eco.sha: $(BUILD)/route/balloch_dsf.def flow/eco_route.tcl flow/eco_procs.tcl flow/eco_hold.tcl constraints/func.sdc constraints/shift.sdc
 eco: $(BUILD)/eco/balloch_dsf.def
 $(BUILD)/eco/balloch_dsf.def: $(STAMPS)/eco.sha
 	rm -rf $(@D) && mkdir -p $(@D)
@@ -120,6 +121,13 @@ $(BUILD)/eco/balloch_dsf.def: $(STAMPS)/eco.sha
 	  PLATFORM_DIR=$(PLATFORM_DIR) ROUTED_ODB=$(RESULTS)/5_route_detailed.odb DRC_REPORT=$(BUILD)/route/drc.rpt ECO_DRC_REPORT=$(abspath $(@D))/drc.rpt \
 	  ECO_ODB=$(RESULTS)/5_route.odb $(call run_layout_script,flow/eco_route.tcl) > $(@D)/eco.log 2>&1 || (tail -20 $(@D)/eco.log; false)
 	grep -E '^eco:' $(@D)/eco.log | tail -12
+	for step in budget:slow hold:slow hold:fast; do \
+	  corner=$${step#*:}; if [ $$corner = slow ]; then libs='$(SLOW_LIBS)'; else libs='$(FAST_LIBS)'; fi; \
+	  STEP=$${step%:*} CORNER=$$corner LIB_FILES="$$libs" FUNCTIONAL_SDC=constraints/func.sdc SHIFT_SDC=constraints/shift.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	    SETUP_SLACK_FILE=$(abspath $(@D))/setup_slack.txt ECO_DRC_REPORT=$(abspath $(@D))/drc.rpt ECO_ODB=$(RESULTS)/5_route.odb \
+	    $(call run_layout_script,flow/eco_hold.tcl) > $(@D)/eco_$${step%:*}_$$corner.log 2>&1 || (tail -20 $(@D)/eco_$${step%:*}_$$corner.log; exit 1) || exit 1; \
+	done
+	grep -hE '^eco hold [a-z]+: [0-9]' $(@D)/eco_hold_*.log
 	$(call write_def,$(RESULTS)/5_route.odb,$@)
 
 # final database, DEF and merged GDS for sign-off
