@@ -41,3 +41,7 @@ route-18,cb958e9,routed and ECO,not judged,not judged,not judged,5 gcell edges o
 route-19,62899e7,routed and ECO,not judged,not judged,not judged,2 gcell edges over capacity,0,not counted,not measured,244.404 x 195.480,read floor combinational and 8-bit arrival times; 69.8%; fab leaves 375.4 ps (issue counters' gate); 6712 hold buffers (1603 on scan links)
 route-20,405aad8,routed and ECO,-19.7,-463.3,-66.8 (shift SS),4 gcell edges over capacity,0,not counted,22133.0,244.404 x 195.480,issue counters on the fab root; fab leaves 363.9 ps (read-return gate); 5574 hold buffers (1542 on scan links); figures from make timing
 route-21,5f5bfbc,routed and ECO,-19.7,-351.4,-20.1 (shift SS),3 gcell edges over capacity,0,not counted,22075.4,244.404 x 195.480,packed RTL with the flow of hold-1; ECO of ad8ec82 after 676 stripped nets; fab leaves 367.0 ps; 5260 hold buffers (1551 on scan links); figures from make timing
+route-22,eb87fff,global route,-45.9 (repair's last row),not judged,not judged,5 gcell edges over capacity,not routed,not counted,not measured,244.404 x 195.480,fab root SLVT behind a trunk buffer (fab target 347.7 -> 257.1 ps); csr root 25 ps past the core mean in shift mode; placement repair aimed at 25 ps (reached 7.5)
+route-23,eb87fff,global route,-42.5 (repair's last row),not judged,not judged,6 gcell edges over capacity,not routed,not counted,not measured,244.404 x 195.480,route-22 with set_opt_config -area_per_period 10 and M6 reservation 15% at global route; both dropped
+route-24,1725b3a,routed and ECO,+10.6,0,-9.3 (shift FF),1 gcell edge over capacity,0,not counted,21694.4,244.404 x 195.480,synthesis at high effort (30875.8 um2); placement +39.9 ps; every trunk target met (fab 266.5 ps); ECO left the layout without fillers
+route-26,working tree after d44a62f,routed and ECO,+10.3,0,-2.7 (shift SS by make timing; sign-off slack passes),1 gcell edge over capacity,0,not counted,21696.5,244.404 x 195.480,ECO hold step one corner a session with output ports; fillers kept; 5019 hold buffers (1698 scan links; 441 core_clk into csr_clk; 394 macro pins); sign-off slack 45 of 45
