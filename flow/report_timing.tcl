@@ -1,8 +1,6 @@
 foreach library $::env(LIB_FILES) { read_liberty $library }
 read_db $::env(DESIGN_ODB)
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {[info exists ::env(SPEF_FILE)] && $::env(SPEF_FILE) ne ""} {
   read_spef $::env(SPEF_FILE)
@@ -10,6 +8,11 @@ if {[info exists ::env(SPEF_FILE)] && $::env(SPEF_FILE) ne ""} {
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
 }
+
+# parasitics before constraints, whose port budgets count from the register nearest the mean clock arrival
+# (route-26: read the other way, csr_awaddr[6] read -2.7 ps of shift-mode hold at SS where sign-off passed it)
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
