@@ -224,9 +224,10 @@ that test or run exists and passes.
        A frame after one that ends in a partly filled staging row can still
        wait one or two pulls under the burst bound.
      - workload run (payload_gbps, idle_gbps)
-     - open: 1.37 to 4.16 Gb/s of idle frames over eight seeds, 1.82 in
-       the sign-off bench, against the goal of 1.6 (runs/queue-1,
-       signoff/pending)
+     - closed in release 1.2: frames packed in staging at lane granularity
+       and a prefetch limit of 3 queued requests leave 0.03 to 0.15 Gb/s of
+       idle frames over eight seeds and 0.07 in the sign-off bench
+       (runs/queue-2, signoff-15); release 1.1 had 1.37 to 4.16 and 1.82
    * - T1
      - At a frame boundary the next frame's last rows land in the staging
        rows that the end of the frame before frees, 2 to 3 pulls before its
@@ -507,14 +508,15 @@ that test or run exists and passes.
      - Stated: the written lanes are combinational after the synchronizer,
        so no register joins the loop. The fab path is timed in layout.
      - plan text; layout timing
-     - open until a layout of the packed RTL is timed
+     - closed: sign-off timed route-27, the release 1.2 layout, and every
+       slack item passed (signoff-15)
    * - V10
      - The lane table crosses from ``core_clk`` to ``fab_clk`` and had no
        crossing entry.
      - medium
      - A qualified crossing entry with its reason (``signoff/balloch_dsf.toml``).
      - sign-off crossings
-     - open until a layout of the packed RTL is signed off
+     - closed: the crossings check passed on route-27 (signoff-15)
    * - V11
      - Counter widths beyond the bounds.
      - low

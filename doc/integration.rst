@@ -7,8 +7,8 @@ functional clocks and a scan clock, and has one supply pair and 659 signal
 pins on its south, north and west edges. This manual gives what the chip
 needs to place, connect, time, power and test the block. The ports and their
 protocols are defined in the Balloch-DSF interface specification and the
-block's structure in the Balloch-DSF design plan. Figures marked route-16
-are those of that layout, the one of release 1.1, and the views of each
+block's structure in the Balloch-DSF design plan. Figures marked route-27
+are those of that layout, the one of release 1.2, and the views of each
 build give them again.
 
 Outline and layers
@@ -53,9 +53,9 @@ for hold on every clock. The jitter of the chip's clocks at the block's pins
 must stay within them.
 
 Each clock has its own tree inside the block, and ``core_clk`` has a
-regionally gated trunk. On route-16 at SS the leaves see ``core_clk`` 292.2
-to 335.8 ps after its pin, ``fab_clk`` 308.7 to 337.5 ps after its pin and
-``csr_clk`` 341.7 to 349.9 ps after the ``core_clk`` pin (Balloch-DSF clock
+regionally gated trunk. On route-27 at SS the leaves see ``core_clk`` 272.4
+to 346.1 ps after its pin, ``fab_clk`` 208.7 to 266.5 ps after its pin and
+``csr_clk`` 358.6 to 380.9 ps after the ``core_clk`` pin (Balloch-DSF clock
 trunk and idle power report). The timing models carry these insertions in
 their arcs, so chip timing with the models accounts for them.
 
@@ -69,7 +69,7 @@ Forwarded register clock
 
 The register fabric must sample and drive every ``csr_*`` port on the rising
 edge of ``csr_clk_out``. The block tunes that edge at its pin to the mean
-arrival at its own ``csr_clk`` registers (2.0 ps off on route-16 at SS), so
+arrival at its own ``csr_clk`` registers (6.3 ps off on route-27 at SS), so
 the fabric and the block launch and capture on the same edge. ``csr_clk_out``
 keeps running through a reset of any one domain and stops only while all
 three resets are asserted together.
@@ -84,7 +84,7 @@ checked at the launching edge. Flat chip timing with the block's netlist,
 SPEF and functional SDC needs neither. ``make handoff`` prints the edge for
 each corner of the build.
 
-.. list-table:: ``csr_clk_out`` edge at the pin after the ``core_clk`` pin, route-16, with the 5% derates of the SDC
+.. list-table:: ``csr_clk_out`` edge at the pin after the ``core_clk`` pin, route-27, with the 5% derates of the SDC
    :header-rows: 1
    :widths: 20 40 40
 
@@ -92,14 +92,14 @@ each corner of the build.
      - Early (ps)
      - Late (ps)
    * - SS
-     - 293.9
-     - 340.1
+     - 310.3
+     - 360.5
    * - TT
-     - 219.2
-     - 252.9
+     - 232.4
+     - 268.7
    * - FF
-     - 176.8
-     - 203.8
+     - 188.4
+     - 217.5
 
 Resets
 ------
@@ -303,7 +303,7 @@ pins stand from 4 um above the staging regfiles to the north corner, and the
 scan, test and reset pins below 4 um under them. Each pin is a 0.024 x
 0.084 um shape at the edge.
 
-.. list-table:: Pins, route-16
+.. list-table:: Pins, route-27
    :header-rows: 1
    :widths: 10 8 8 26 48
 
@@ -353,12 +353,12 @@ abstract blocking M1 to M7 over the die, the chip grid reaches the straps at
 those two edges, with M6 straps of its own at the same heights.
 
 The block's own static IR drop is limited to 2.5% of the supply on each rail
-(design plan, Routing and power). Sign-off measured 0.65% (4.5 mV) on the
-worse rail (run record signoff-13), with every M6 pin shape held at the
+(design plan, Routing and power). Sign-off measured 0.75% (5.25 mV) on the
+worse rail, VSS (run record signoff-14, run signoff-15), with every M6 pin shape held at the
 ideal supply and the macros at their estimated power. The drop of the chip's
 grid up to the block's edges, and along the M6 straps from where the chip
 feeds them, adds to these figures, and the chip must keep the sum within its
-own budget. The power figure of the same sign-off is 103.8 mW at TT on the
+own budget. The power figure of the same sign-off is 104.1 mW at TT on the
 workload run, of which the macros' share is an estimate.
 
 Scan
@@ -382,7 +382,7 @@ inverting output, so a chain with an odd number of flops returns its data
 inverted. The stitching lines of the placement log give the length, trees
 and end flops of each chain.
 
-.. list-table:: Chains, route-16
+.. list-table:: Chains, route-27
    :header-rows: 1
    :widths: 14 46 20 20
 
@@ -392,27 +392,27 @@ and end flops of each chain.
      - Lockup latches
    * - 0 to 3
      - ``core_clk`` segmentation
-     - 3,370, 3,370, 3,371, 3,370
+     - 3,398, 3,399, 3,399, 3,399
      - none
    * - 4
      - ``core_clk`` segmentation, descriptor holding
-     - 3,370
+     - 3,399
      - 1
    * - 5
      - ``core_clk`` descriptor holding, staging read
-     - 3,371
+     - 3,399
      - 1
    * - 6
      - ``core_clk`` staging read, counters, lookup, translation
-     - 3,370
+     - 3,399
      - 3
    * - 7
-     - ``core_clk`` translation and ungated branch, every ``fab_clk`` tree,
-       ``csr_clk``
-     - 3,371
-     - 13
+     - ``core_clk`` translation and ungated branch, every ``fab_clk`` tree
+       (the 16 lane table gates among them), ``csr_clk``
+     - 3,399
+     - 29
 
-A load or unload of the chains takes 3,371 ``scan_clk`` cycles, 16.9 us at
+A load or unload of the chains takes 3,399 ``scan_clk`` cycles, 17.0 us at
 200 MHz.
 
 The shift mode budgets are 2000 ps in and out on every port against

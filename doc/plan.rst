@@ -879,13 +879,14 @@ horizontal bands 10 um high, and the chain runs through each band in turn,
 alternating direction. The trees are then laid end to end in that order and
 cut into eight chains of equal length.
 
-Lengths. The chains hold 26,963 scan flops, so each holds 3,370 or 3,371
-(mean 3,370.4, the longest 0.02% over it, within the 1% bound). Route-9's
+Lengths. The chains hold 27,191 scan flops, so each holds 3,398 or 3,399
+(mean 3,398.9, the longest 0.003% over it, within the 1% bound); release 1.1
+held 26,963 in chains of 3,370 or 3,371. Route-9's
 chains, one domain a chain, were six of 4,171 or 4,172, one of 1,193 and one
 of 740. The counts follow the netlist: the flow cuts whatever it finds into
 eight equal parts, and the check holds the 1% bound.
-A load or unload of all chains takes 3,371 ``scan_clk`` cycles, 16.9 us at
-200 MHz, against 4,172 cycles (20.9 us) before. A synchronizer's first stage must feed its second stage and no other
+A load or unload of all chains takes 3,399 ``scan_clk`` cycles, 17.0 us at
+200 MHz, against 4,172 cycles (20.9 us) on route-9. A synchronizer's first stage must feed its second stage and no other
 flop or latch that a crossing check would count, so it never ends a chain
 and never launches into a lockup latch: where a cut or a tree's end would
 leave one last, the flop changes place with the latest other flop of its

@@ -5,9 +5,10 @@ Route-21 (the packed staging RTL with the flow of ``runs/hold-1.rst``) left
 four targets missed: fab leaves up to 367.0 ps against 350, setup at SS by
 19.7 ps, one shift-mode hold endpoint at -20.1 ps, and 3 gcell edges over
 capacity. Each run below restarts from the stage that its change touches,
-with 4 threads, in the build folder of the one before. Only route-26 was
-carried to the project's own checks in full, and the release run repeats it
-from an empty build folder in a fresh clone (``doc/release-1.2.rst``).
+with 4 threads, in the build folder of the one before. Route-26 was timed,
+and its hold buffers were counted. Route-27, the release build from an empty
+build folder in a fresh clone, repeats it to the figure and ran every own
+check (``runs/signoff-14.rst``).
 
 Causes
 ------

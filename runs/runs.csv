@@ -45,3 +45,6 @@ route-22,eb87fff,global route,-45.9 (repair's last row),not judged,not judged,5 
 route-23,eb87fff,global route,-42.5 (repair's last row),not judged,not judged,6 gcell edges over capacity,not routed,not counted,not measured,244.404 x 195.480,route-22 with set_opt_config -area_per_period 10 and M6 reservation 15% at global route; both dropped
 route-24,1725b3a,routed and ECO,+10.6,0,-9.3 (shift FF),1 gcell edge over capacity,0,not counted,21694.4,244.404 x 195.480,synthesis at high effort (30875.8 um2); placement +39.9 ps; every trunk target met (fab 266.5 ps); ECO left the layout without fillers
 route-26,working tree after d44a62f,routed and ECO,+10.3,0,-2.7 (shift SS by make timing; sign-off slack passes),1 gcell edge over capacity,0,not counted,21696.5,244.404 x 195.480,ECO hold step one corner a session with output ports; fillers kept; 5019 hold buffers (1698 scan links; 441 core_clk into csr_clk; 394 macro pins); sign-off slack 45 of 45
+route-27,c1d3c07,routed and ECO (release 1.2 build),+14.9,0,+6.7 (func and shift FF),1 gcell edge over capacity,0,143012,21697,244.404 x 195.480,make signoff in a fresh clone at 4 threads; repeats route-26; own checks pass but overflow; 5019 hold buffers (1698 scan links)
+signoff-14,27ba297,record (--record; bench, size, placement, routing, power, slack, constrained, exceptions),+14.9,0,+6.7,1 gcell edge over capacity,0,143012,21697,244.404 x 195.480,layout of route-27; renews runs/signoff.csv; bench stopped on a testbench null handle (fixed in 699d38d)
+signoff-15,27ba297,release sign-off,+14.9,0,+6.7,1 gcell edge over capacity,0,143012,21697,244.404 x 195.480,layout of route-27 with --release; SIGNOFF FAIL (27 passed; failed: mutants 25 of 30 pending tool: row; goals power_mw 104.06 over 103.8); record passes; IR 0.75%; release 1.2

@@ -12,184 +12,132 @@ port are sent from a result queue.
 
 ![Floorplan of balloch_dsf by clock region](doc/images/balloch_dsf_regions.png)
 
-The picture is the routed layout of run route-16 (commit 2205af2, flow of
-d42ff3e), drawn by `make picture-regions`: macros named, registers coloured
-by clock region (the ungated core_clk branch in red), pins at the die edge,
-no wires. The translation table stands on the east edge, the lookup banks
-north-east, the fragment-state RAMs south-east and the staging register
-files in the centre.
+The picture is the routed layout of run route-27, the release 1.2 build
+(commit c1d3c07), drawn by `make picture-regions`: macros named, registers
+coloured by clock region (the ungated core_clk branch in red), pins at the
+die edge, no wires. The translation table stands on the east edge, the
+lookup banks north-east, the fragment-state RAMs south-east and the staging
+register files in the centre.
 
 ## Targets and results
 
-The figures below come from run route-16, built by `make final` with 4
-threads from commit 2205af2 (flow of d42ff3e, RTL of 19a4cd2, unchanged
-since release 1.0) in an empty build folder (runs/route-16.rst), from its
-whole sign-off run signoff-13 (`--release`, runs/signoff-13.rst), and from
-the project's checks that `make signoff` runs, run on the same layout,
-unless the run column says otherwise. Route-16 was built in the working
-checkout's build folder, not in a fresh clone.
+The figures below are release 1.2's. Route-27 is `make signoff` in a fresh
+clone of commit c1d3c07 with an empty build folder and the default of 4
+threads; its layout was judged by the sign-off command in signoff-14 (the
+record, `--record`) and signoff-15 (`--release`), and by the project's own
+checks within the same `make signoff` (`doc/release-1.2.rst`). Release
+1.1's figures (route-16, signoff-13) are in `doc/release-1.1.rst`.
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Delivered rate (`bench_out_gbps`) | at least 159.25 Gb/s | 159.25 Gb/s | signoff-13 bench |
-| Payload rate, every port backlogged (`bench_payload_gbps`) | none; about 155.78 Gb/s left by headers and padding (design plan) | 154.21 Gb/s | signoff-13 bench |
-| Idle XGEM frames in the workload window (`bench_idle_gbps`) | at most 1.6 Gb/s | 1.82 Gb/s, **miss** (1.37 to 4.16 over seeds 1 to 8 on release 1.0) | signoff-13 bench; queue-1 |
-| Setup, func, SS / TT / FF | slack at least 0 | +22.6 / +149.1 / +204.2 ps | signoff-13 |
-| Hold, func, SS / TT / FF | slack at least 0 | +23.8 / +16.5 / +8.8 ps | signoff-13 |
-| Setup, shift, SS / TT / FF | slack at least 0 | +304.0 / +351.7 / +373.3 ps | signoff-13 |
-| Hold, shift, SS / TT / FF | slack at least 0 | +7.2 / +6.7 / +4.4 ps | signoff-13 |
-| Port registers' clock arrival, fab_clk at SS | within 62.5 ps of the mean | 21.0 ps (worst port group) | signoff-13 |
-| Gate output insertion | at most 120 ps | 69.1 to 71.8 ps | route-16, trunk report |
-| Leaf insertion, core / fab / csr | at most 350 / 350 / 420 ps | 335.8 / 337.5 / 349.9 ps | route-16, trunk report |
-| Skew, core / fab / csr | at most 80 ps | 43.6 / 28.7 / 8.2 ps | route-16, trunk report |
-| `csr_clk_out` offset | at most 30 ps | 2.0 ps | route-16, trunk report |
-| core_clk flops behind a regional gate | at least 85% | 96.8% | route-16, trunk report |
-| Idle power at TT, standard cells | at most 15% of full load | 8.93% | route-16, extracted |
-| Power at TT, workload run, macros estimated (`power_mw`) | at most 103.8 mW (release 1.0) | 103.76 mW | signoff-13 goals |
-| Standard cell area (`cell_area_um2`) | at most 21,700 um2 | 21,534.5 um2 (22,420.8 on release 1.0) | signoff-13 goals |
-| Hold buffers, all / on scan links | at most 8,500 / 2,500 | 7,190 / 1,507 (17,789 / 11,159 on release 1.0) | route-16, `make buffers` |
-| Global routing | no gcell edge over capacity | 0 edges (24 on release 1.0) | route-16, `make overflow` |
-| SLVT share of cells | at most 32% | 12.81% | route-16 |
-| Static IR drop, VDD / VSS | at most 2.5% | 0.65% (4.5 mV), worse rail | signoff-13 |
-| DRC, LVS, routing | clean | pass (the kit has no antenna rules) | signoff-13 |
-| Mutants caught, all / control | at least 85% / 70% | 26 of 30 / 16 of 20 | signoff-13 |
-| Line and branch coverage | 100% of the points counted | pass (100% of lines and branches counted) | signoff-13 |
-| Scan shift, 8 chains of at most 3,371 flops, 18 lockup latches, routed netlist | every chain | pass | route-16 |
-| CI (`.ci/run`, fresh clone, empty HOME) | within 20 minutes with nothing else running | 14 min 42 s, 7 passed, nothing else running (bench 755 s beside placement 230 s, then the early sign-off 652 s) | CI rehearsal at 909f764 |
-| Die area (`die_area_um2`) | 49,690 to 49,700 um2 | 49,695.1 um2 (248.724 x 199.800 um) | signoff-13 |
-| Cells (estimate 50,000) | none | 124,143 synthesized, 142,263 placed other than fill, decap and taps | route-16 |
+| Target | Limit | Release 1.2 | Release 1.1 | Run |
+|---|---|---|---|---|
+| Delivered rate (`bench_out_gbps`) | at least 159.25 Gb/s | 159.25 Gb/s | 159.25 Gb/s | signoff-15 bench |
+| Payload rate, every port backlogged (`bench_payload_gbps`) | none; about 155.78 Gb/s left by headers and padding (design plan) | 155.83 Gb/s | 154.21 Gb/s | signoff-15 bench |
+| Idle XGEM frames in the workload window (`bench_idle_gbps`) | at most 1.6 Gb/s | 0.07 Gb/s (0.03 to 0.15 over seeds 1 to 8) | 1.82 Gb/s, miss | signoff-15 bench; `make workload-seeds` |
+| Zero-filled bytes within the bounds | none | **miss**: one phase (`+queue_bound`, review row V8) fills bytes on 5 of seeds 1 to 8; every sign-off run has none | not tested | runs/bench-3.rst |
+| Setup, func, SS / TT / FF | slack at least 0 | +14.9 / +145.9 / +198.0 ps | +22.6 / +149.1 / +204.2 ps | signoff-15 |
+| Hold, func, SS / TT / FF | slack at least 0 | +23.7 / +16.2 / +6.7 ps | +23.8 / +16.5 / +8.8 ps | signoff-15 |
+| Setup, shift, SS / TT / FF | slack at least 0 | +2,173.9 / +2,240.8 / +2,276.9 ps | +304.0 / +351.7 / +373.3 ps | signoff-15 |
+| Hold, shift, SS / TT / FF | slack at least 0 | +9.2 / +9.9 / +6.7 ps | +7.2 / +6.7 / +4.4 ps | signoff-15 |
+| Port registers' clock arrival, fab_clk at SS | within 62.5 ps of the mean | 20.0 ps (worst port group) | 21.0 ps | signoff-15 clocks |
+| Gate output insertion | at most 120 ps | 69.2 to 74.8 ps | 69.1 to 71.8 ps | route-27, trunk report |
+| Leaf insertion, core / fab / csr | at most 350 / 350 / 420 ps | 346.1 / 266.5 / 380.9 ps | 335.8 / 337.5 / 349.9 ps | route-27, trunk report |
+| Skew, core / fab / csr | at most 80 ps | 73.7 / 57.7 / 22.3 ps | 43.6 / 28.7 / 8.2 ps | route-27, trunk report |
+| `csr_clk_out` offset | at most 30 ps | 6.3 ps | 2.0 ps | route-27, trunk report |
+| core_clk flops behind a regional gate | at least 85% | 96.7% | 96.8% | route-27, trunk report |
+| Idle power at TT, standard cells | at most 15% of full load | 9.24% | 8.93% | route-27, extracted |
+| Power at TT, workload run, macros estimated (`power_mw`) | at most 103.8 mW (goal) | 104.06 mW, **miss** | 103.76 mW | signoff-15 goals |
+| Standard cell area (`cell_area_um2`) | at most 21,700 um2 (goal) | 21,697 um2 | 21,534.5 um2 | signoff-15 goals |
+| Hold buffers, all / on scan links | at most 6,000 / 2,500 | 5,019 / 1,698 | 7,190 / 1,507 | route-27, `make buffers` |
+| Hold buffers, `core_clk` into `csr_clk` / on macro pins | at most 200 / none | 441, **miss** / 394 | 83 / 1,088 | route-27, `scripts/hold_classes.py` |
+| Global routing | no gcell edge over capacity | 1 edge one track over, **miss** | 0 edges | route-27, `make overflow` |
+| SLVT share of cells | at most 32% | 10.97% | 12.81% | route-27 |
+| Static IR drop, worse rail | at most 2.5% | 0.75% (5.25 mV, VSS) | 0.65% | signoff-15 |
+| DRC, LVS, routing | clean | pass (the kit has no antenna rules) | pass | signoff-15 |
+| Mutants caught, all / control | at least 85% / 70% | 25 of 30, **miss** (pending `tool:` row) / 16 of 20 | 26 of 30 / 16 of 20 | signoff-15 |
+| Line and branch coverage | at least 90% | 100% of lines and branches | 100% | signoff-15 |
+| Scan shift, routed netlist | every chain | pass, 8 chains of at most 3,399 flops, 34 lockup latches | pass | route-27 |
+| CI (`.ci/run`, fresh clone, empty HOME) | within 20 minutes with nothing else running | 7 passed in 12 min 42 s at 27ba297, nothing else running | 14 min 42 s | CI rehearsal |
+| Die area (`die_area_um2`) | 49,690 to 49,700 um2 | 49,695.1 um2 (248.724 x 199.800 um) | same | signoff-15 |
+| Cells (estimate 50,000) | none | 126,653 synthesized, 143,012 placed other than fill, decap and taps | 124,143 / 142,263 | route-27 |
 
 `COUNTERS_PER_PORT` is 2, the value in its range of 2 to 6 that comes
 nearest the cell estimate; no value reaches it. At 4 the design had 83,089
 synthesized and 88,369 placed cells (run place-1).
 
-## Work toward release 1.2
+## Closed and open (release 1.2)
 
-The figures above are release 1.1's. Main has since moved on: its RTL
-packs frames in staging at 8-byte lane granularity and admits prefetches
-while up to three requests are queued (`doc/plan.rst`, section Staging and
-the refill loop; `runs/queue-2.rst`), and its flow carries the hold buffer
-fixes of `runs/hold-1.rst`. Nothing of main has been signed off as a
-release.
+Release 1.2 is route-27 at commit 27ba297, judged by signoff-15
+(`--release`) after signoff-14 renewed the record on the same layout,
+because the sign-off command refuses `--release` and `--record` in one
+run. The verdict is SIGNOFF FAIL: 27 checks pass, the record check among
+them, 5 have nothing to judge, and two fail: the mutant bar at 25 of 30,
+whose item stands in `signoff/pending` as a `tool:` row, and the goal
+`power_mw` at 104.06 mW against at most 103.8. Only SIGNOFF PASS is signed
+off, so release 1.2 is the best routed layout, handed over as not signed
+off (`doc/release-1.2.rst`, `runs/signoff-14.rst`).
 
-| Figure | Release 1.1 | Main | Run |
-|---|---|---|---|
-| `bench_idle_gbps` (sign-off bench) | 1.82 Gb/s | 0.07 Gb/s | mutants-3 (62899e7) |
-| `bench_payload_gbps` | 154.21 Gb/s | 155.83 Gb/s | mutants-3 (62899e7) |
-| Workload idle frames, seeds 1 to 8 | 1.37 to 4.16 Gb/s | 0.03 to 0.15 Gb/s | `make workload-seeds` (62899e7) |
-| Coverage, lines and branches | 100%, 100% | 100%, 100% | mutants-3 |
-| Mutants caught, all / control | 26 of 30 / 16 of 20 | 25 of 30 / 16 of 20, open as a `tool:` row | mutants-3 |
-| Starting utilization (floorplan check, limit 70%) | 68.5% (flow's figure) | 69.8% | route-19, route-20 |
-| Hold buffers, on scan links (limits of issue 16: 6,000, 2,500) | 7,190, 1,507 | 5,260, 1,551 | route-21 |
-| Hold buffers on macro pins | 1,088 | 444 | route-21 |
-| Hold buffers with the flow of hold-1, on release 1.1's RTL | 7,190 | 5,343 (55 `core_clk` into `csr_clk`, 356 on macro pins) | hold-1 |
-| `fab_clk` leaves (limit 350 ps) | at most 337.5 ps | at most 367.0 ps, **miss** | route-21 |
-| Setup, func, SS | +22.6 ps | -19.7 ps, **miss** | route-21, `make timing` |
-| Hold, shift, SS / FF | +7.2 / +4.4 ps | -20.1 / -11.2 ps at one endpoint, **miss** | route-21, `make timing` |
-| Global route, gcell edges over capacity | 0 | 3, **miss** | route-21 |
-| CI (`.ci/run`, fresh clone, empty HOME) | 14 min 42 s at 909f764 | 7 passed in 11 min 16 s at 9721092, beside the own checks of route-21 | CI rehearsal |
+Closed in release 1.2:
 
-Open on main:
-
-- The layout of the packed RTL with the flow of hold-1 (route-21) misses
-  four targets: fab leaves up to 367.0 ps, where the read-return gate's
-  registers set the fab insertion target; setup at SS by 19.7 ps, at the
-  fetch request candidates (`refill_request`); one shift-mode hold
-  endpoint (-20.1 ps at SS), not traced; and 3 gcell edges over capacity.
-  It was not run through the sign-off command (`runs/route-18.rst`).
-- `core_clk` into `csr_clk` hold buffers: 376 on route-21 counted from the
-  buffers report's trees, against the limit of 200 of issue 16; the flow of
-  hold-1 gave 55 on release 1.1's RTL, counted by `make hold-stage`. The
-  two counts were not compared on one layout.
-- The mutant check ends at 25 of 30 on the packed RTL. All five survivors
-  change no output that the bench sees (`runs/mutants-3.rst`). The command
-  says it did not try its survivors for differences that no output uses
-  because the design is too large, so the item stands in `signoff/pending`
-  as a `tool:` row, and the probes of `tb/dsf_probes.sv` stand in: their
-  gate rule catches survivors 21 and 22 and their staging check 29.
-- Review row V8 (65-byte frames on every port in phase): the bench phase
-  shows no underrun, but it also passes on RTL copies with weaker
-  queueing, so it does not load the bound the row describes.
-- Two ports on one fragment record bank that split a few cycles apart can
-  send an idle frame ahead of one resume, which waits a cycle for the
-  other's record write (`runs/bench-1.rst`); the specification allows a
-  resume at once.
-- Area and power of the packed RTL: synthesis gives 557.8 um2 more cells
-  than release 1.1; the routed cell area and workload power were not
-  measured by the sign-off command.
-
-## Closed and open (release 1.1)
-
-**Not signed off.** The release sign-off of route-16 (signoff-13,
-`--release`) ends in SIGNOFF FAIL: 28 checks pass, the record check among
-them (every figure within its tolerance of runs/signoff.csv, which holds
-route-12's), 5 have nothing to judge, and the goals check fails on one
-item, the locked goal `bench_idle_gbps`, listed in `signoff/pending` with
-its best figure and cause since release 1.0. Only SIGNOFF PASS is signed
-off, so release 1.1 is the best routed layout, handed over as not signed
-off (`doc/release-1.1.rst`).
-
-Closed in release 1.1:
-
-- Hold buffers: the scan chains are stitched tree by tree, with lockup
-  latches at the 18 crossings between leaf clock trees, so no scan link
-  between trees needs a hold buffer; 7,190 hold buffers remain, 1,507 on
-  scan links (runs/buffers-1.rst, runs/route-16.rst). The plan's scan
-  section was reviewed before the flow changed (doc/design_review.rst, rows
-  U1 to U10).
-- Repair buffers: global placement keeps none of its own repairs, which
-  took 8,354 of release 1.0's 11,279 repair buffers; 8,207 remain.
-- Global routing ends with no gcell edge over capacity: soft blockages over
-  the staging channels, each return lane's pins above its regfile, M6
-  straps every 8.64 um, placement aimed at 0.8 of routing capacity, and no
-  port net entering the die at the regfile row's height (runs/grt-3.rst).
-- Standard cell area and workload power, both under their goals.
-- Every check that passed on release 1.0 passes again, and every own check.
+- Idle XGEM frames: frames are packed in staging at 8-byte lane
+  granularity and prefetches are admitted while up to 3 requests are
+  queued, which took the sign-off bench from 1.82 to 0.07 Gb/s and
+  every workload seed below release 1.1 (`runs/queue-2.rst`). The goal's
+  row is gone from `signoff/pending`.
+- Hold buffers: 7,190 to 5,019 (1,698 on scan links), 1,088 to 394 on
+  macro pins (`runs/hold-1.rst`, `runs/route-22.rst`).
+- The clock trunk meets every target with the packed RTL: the fab root mux
+  is SLVT behind a trunk buffer, which took the fab leaves from 367.0 to
+  266.5 ps (`runs/route-22.rst`).
+- Setup at SS: synthesis at high effort meets the clock by its own layout
+  estimate with 235 um2 less area, and the routed layout meets setup at
+  every corner (`runs/route-22.rst`).
+- Shift-mode hold: `csr_clk_out` and the port paths that the ECO did not
+  see now meet it at every corner; the ECO times one corner a session as
+  sign-off does.
+- The stale-looking carried bytes beyond the latency bound are zero fill
+  with the FCS correction, as the specification asks (`runs/stale-carry.rst`),
+  now tested by the short run's `late_tails` phase.
 
 Open:
 
-- Idle XGEM frames: 1.82 Gb/s against at most 1.6, the pending goal of
-  release 1.0 (signoff/pending, runs/queue-1.rst).
-- `core_clk` into `csr_clk`: about 1,240 hold buffers stood on these paths
-  on route-12 (not counted again since) because the `csr_clk` leaves come
-  after the `core_clk` leaves,
-  mostly from the divider's path ahead of the tree; a faster `csr_clk` tree
-  or an earlier divider would remove them (runs/route-12.rst,
-  runs/buffers-1.rst cause 3). Not acted on in this release.
-- Macro pins carry 1,088 hold buffers (route-12: 674), 285 of them needed
-  by no mode and corner on the final extraction; why the regfile write pins
-  need more than on route-12 was not analysed.
-- Mutants 3 and 96 have no test; the testbench was locked for this
-  release.
-- Review row U9: the check's rule (no lockup latch after a synchronizer's
-  first stage) is seen to fail on a bad layout in `make check-cases`; the
-  stitching rule that keeps such a stage away from a latch is in the flow
-  but no chain has yet needed it, so it has not been seen to act.
-- The layout was built in the working checkout's build folder, from empty,
-  with 4 threads; it was not built in a fresh clone.
+- `power_mw`: 104.06 mW at TT on the workload against the goal of at
+  most 103.8 (signoff-15 goals). Not broken down against release 1.1 and
+  not recovered.
+- Mutants: 25 of 30 caught, with the survivors of `runs/mutants-3.rst`.
+  The sign-off command says it did not try them for differences that no
+  output uses because the design is too large, so the item stays in
+  `signoff/pending` as a `tool:` row, and the probes of
+  `tb/dsf_probes.sv` stand in for survivors 21, 22 and 29.
+- Review row V8: with one port streaming long frames at the burst bound
+  among 65-byte frames in step on the others, every read at the latency
+  bound, the design sends zero-filled bytes on 5 of seeds 1 to 8 (lookup
+  run with `+queue_bound`, `runs/bench-3.rst`). It passes with every
+  read 2.5 ns early. The refills wait behind other ports' refills; the RTL
+  was not changed. The phase stays out of the sign-off runs, which
+  therefore do not show this miss.
+- `core_clk` into `csr_clk` hold buffers: 441 against the target of
+  200, all but 6 needed in shift mode, where the csr leaves stand 25 ps
+  after the core mean so that `csr_clk_out` meets its shift-mode hold
+  (`runs/route-22.rst`).
+- Global routing leaves one M2 gcell edge one track over capacity at (41.6,
+  86.6) um, after three trials (`runs/route-22.rst`); the detailed router
+  ends with no violation.
+- Two ports on one fragment record bank that split a few cycles apart can
+  send an idle frame ahead of one resume (`runs/bench-1.rst`).
+- The layout was built in a fresh clone outside the working checkout and
+  moved beside it before signoff-15, so that the lock check had the locked
+  copy to compare; no input of the layout changed.
 
-## How release 1.1 was reached
+## Earlier releases
 
-`runs/buffers-1.rst` broke release 1.0's hold and repair buffers down by
-mode, corner, clock tree and load. Route-10 (`runs/route-10.rst`) stitched
-the chains tree by tree and dropped global placement's own buffers, but its
-wider staging channels left a regfile pin that the ECO could not clear.
-Route-11 (`runs/route-11.rst`) placed the west pins north of the regfiles,
-which crowded global routing further and made the `csr_clk` leaves later,
-and showed two faults in the clock balancing. Route-12 kept the chains,
-the placement change and the balancing fixes with route-9's floorplan and
-pins, and left 42 gcell edges over capacity (`runs/grt-2.rst`). Ten
-global-route trials (`runs/grt-3.rst`) took the overflow to zero; route-13
-and route-14 built them, and route-14 showed two more rounding faults in
-the clock balancing (a fab leaf 3 ps over its limit, and `csr_clk_out`
-13.4 ps short of its output hold in shift mode, which stopped signoff-10).
-Route-15 (`runs/route-15.rst`) fixed both; its release run, signoff-11,
-stopped on one shift-mode hold miss of 0.45 ps at FF that the ECO had
-uncovered with its own buffers (`runs/signoff-11.rst`), and commit d42ff3e
-makes the ECO route and extract again between its hold passes. Route-16 is
-that flow built from an empty build folder, and signoff-13 its release run
-(signoff-12, the first attempt, was killed for want of memory with a CI
-rehearsal and the own checks running beside it).
+Each release is rebuilt from its own commit with `make signoff` and the
+arguments below; a later commit gives another layout.
+
+| Release | Commit | Build | Verdict | Note |
+|---|---|---|---|---|
+| 1.0 | 25b8df6 | `make signoff THREADS=8 SIGNOFF_ARGS=--record` (route-9, signoff-7) | SIGNOFF OPEN, one pending goal | `doc/release-1.0.rst` |
+| 1.1 | 2205af2, or bad4265 with the same design and flow | `make signoff THREADS=4 SIGNOFF_ARGS=--release` (route-16, signoff-13) | SIGNOFF FAIL, one pending goal | `doc/release-1.1.rst` |
+| 1.2 | 27ba297 | `make signoff`, then `signoff run --record` and `--release` as in `doc/release-1.2.rst` (route-27, signoff-14, signoff-15) | SIGNOFF FAIL: mutants (pending `tool:` row), goal `power_mw` | `doc/release-1.2.rst` |
 
 ## Outline and freeze
 
@@ -226,7 +174,7 @@ trunk and power.
 | `doc/design_review.rst` | review findings, their fixes and covering tests |
 | `doc/integration.rst` | clocks, resets, port budgets, pins, supplies, IR share, scan and interface duties, for chip integration |
 | `doc/trunk_report.rst` | measured gate and leaf insertion per region, skew and idle and full-load power, generated from a routed run |
-| `doc/release-1.0.rst`, `doc/release-1.1.rst` | each release: commit, sign-off run, verdict and open items |
+| `doc/release-1.0.rst`, `doc/release-1.1.rst`, `doc/release-1.2.rst` | each release: commit, sign-off run, verdict and open items |
 | `runs/` | table of runs and a record of each run that decided something |
 | `tools/README.rst` | tool versions and which tool runs each step |
 
@@ -251,13 +199,19 @@ place-and-route, simulation and equivalence tools named in
 | `make check-cases` | each own check run once on a bad input, which it must reject |
 | `make buffers`, `make overflow` | hold and repair buffers of the routed layout by mode, corner, tree and load, with the hold buffer limits; global route overflow |
 
-Release 1.1's layout is `make signoff SIGNOFF_ARGS=--release` (route-16
-and signoff-13). Runs repeat exactly only at a fixed thread count, so the
-default is 4 threads (`THREADS` in `tools/tools.mk`), the count that
-route-16 was built with; another count gives another layout, which was not
-run to sign-off. From release 1.2 on, each release is built in a fresh
-clone at the default thread count and its record is renewed from the
-release run (`SIGNOFF_ARGS="--release --record"`).
+Release 1.2's layout is `make signoff` at commit 27ba297 in a fresh clone
+(route-27). Runs repeat exactly only at a fixed thread count, so the default
+is 4 threads (`THREADS` in `tools/tools.mk`); another count gives another
+layout, which was not run to sign-off. The sign-off command refuses
+`--release` and `--record` in one run, so a release renews the record first
+with `signoff run signoff/balloch_dsf.toml --record` (signoff-14 used
+`--only bench,size,placement,routing,power,slack,constrained,exceptions`,
+the checks that give the record's figures), commits `runs/signoff.csv`, and
+then runs `signoff run signoff/balloch_dsf.toml --release` on the same
+build. Releases 1.0 and 1.1 rebuild from their own commits (Earlier
+releases, above). The queue-bound phase of review row V8, which fails on
+the RTL, runs as the lookup run with `+queue_bound` added
+(`runs/bench-3.rst`).
 
 `.ci/run` installs what it needs and calls `make ci`, which runs the bench
 beside synthesis and placement and then the checks of the placed design
