@@ -232,7 +232,7 @@ the word on edge *n* + 7.
      - regfile output registered
    * - 5
      - rotate
-     - 32-byte lane window and carry rotated to the 16 bytes of the word
+     - 32-byte lane window rotated by dword and byte to the 16 bytes of the word
    * - 6
      - output
      - header merge, TCI rewrite, FCS correction, idle fill, output register
@@ -264,8 +264,47 @@ logic, because only four idle headers exist (PLI 0, 4, 8 and 12), and the
 idle generator holds them as constants.
 
 The segmenter never leaves exactly 4 bytes before a downstream frame end,
-since the smallest XGEM frame is 8 bytes. The fragment rules of the interface
-specification shorten the fragment by 4 bytes in that case.
+since the smallest XGEM frame is 8 bytes, and never leaves a rest of 1 to 4
+or 9 bytes, which a one-word downstream frame could not take. It finds the
+fragment count of the interface specification from the waiting frame's
+dword need *N* (header and padded rest) against the dwords *D* left from
+the header, and from the two low bits of its rest *R*:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Case
+     - Count
+     - End of the downstream frame
+   * - *N* <= *D* and *D* - *N* is not 1
+     - *R*, LF 1
+     - unchanged
+   * - *D* - *N* = 1, *R* not 1 more than a multiple of 4
+     - *R* - 5
+     - 8-byte idle frame
+   * - *D* - *N* = 1, *R* 1 more than a multiple of 4
+     - *S* - 20
+     - 12-byte idle frame
+   * - *N* - *D* = 1, *R* not 1 more than a multiple of 4
+     - *R* - 5
+     - fragment
+   * - *N* - *D* = 1, *R* 1 more than a multiple of 4
+     - *S* - 17
+     - 8-byte idle frame
+   * - *N* - *D* = 3, *R* 1 more than a multiple of 4
+     - *S* - 9
+     - fragment
+   * - any other *N* > *D*
+     - *S* - 8
+     - fragment
+
+A split fragment's PLI is its dword count less a cut of 0 to 3 bytes, the
+cut bytes of its last dword are zero, and the rest is resumed from the byte
+after the cut. Read positions are kept in bytes, the rotate stage shifts by
+0 to 3 bytes after the dword select, and a lane is freed only once every
+frame byte in it has been read, so a lane shared by a cut and its rest is
+freed with the rest.
 
 Staging and the refill loop
 ---------------------------
@@ -386,12 +425,12 @@ before the staging read of that pull.
 
 For a fragment that starts when the ring is full of its frame, the first row
 not yet staged begins at least 29 lanes after the lane of the fragment's
-first byte, 228 bytes for a fragment that starts 4 bytes into a lane, so it
+first byte, 225 bytes for a fragment that starts 7 bytes into a lane, so it
 is needed no sooner than the 160-cycle bound above allows, and its request is
 raised only at a free. A frame that was split resumes in the next downstream
 frame without a start check, because every row it still needs was raised at
-a free of its own ring, and the bound holds for a resume at any 4-byte
-position of the frame.
+a free of its own ring, and the bound holds for a resume at any byte of the
+frame.
 
 Start rule
 ~~~~~~~~~~

@@ -56,10 +56,14 @@ module frame_path
   logic [13:0] start_words;
   logic [15:0] start_fits;
   logic [15:0] start_gap;
+  logic [15:0] start_short;
+  logic [15:0] start_shorter;
   logic [15:0] start_planned;
   logic [13:0] words_left [16];
   logic [13:0] fit_words [16];
   logic [13:0] gap_words [16];
+  logic [13:0] short_words [16];
+  logic [13:0] shorter_words [16];
   logic [15:0] plan_ok;
 
   pull_control u_pull_control (
@@ -73,6 +77,8 @@ module frame_path
     .phy_frame_words (phy_frame_words),
     .fit_words       (fit_words),
     .gap_words       (gap_words),
+    .short_words     (short_words),
+    .shorter_words   (shorter_words),
     .plan_ok         (plan_ok),
     .capture_valid   (capture_valid),
     .capture_port    (capture_port),
@@ -83,6 +89,8 @@ module frame_path
     .start_words     (start_words),
     .start_fits      (start_fits),
     .start_gap       (start_gap),
+    .start_short     (start_short),
+    .start_shorter   (start_shorter),
     .start_planned   (start_planned),
     .words_left      (words_left),
     .frame_error_set (frame_error_set)
@@ -114,10 +122,12 @@ module frame_path
   logic        select_b_idle;
   logic        select_b_fit;
   logic        select_b_gap;
+  logic        select_b_long;
+  logic [1:0]  select_b_cut;
   logic        select_b_done;
   logic [2:0]  select_b_end;
   logic [13:0] select_b_length;
-  logic [11:0] select_b_position;
+  logic [13:0] select_b_position;
   logic [13:0] select_words;
   logic        select_b_resume;
   send_info_t  select_a_info;
@@ -142,10 +152,14 @@ module frame_path
     .start_words       (start_words),
     .start_fits        (start_fits),
     .start_gap         (start_gap),
+    .start_short       (start_short),
+    .start_shorter     (start_shorter),
     .start_planned     (start_planned),
     .words_left        (words_left),
     .fit_words         (fit_words),
     .gap_words         (gap_words),
+    .short_words       (short_words),
+    .shorter_words     (shorter_words),
     .plan_ok           (plan_ok),
     .slot_valid        (slot_valid),
     .entry_valid       (entry_valid),
@@ -171,6 +185,8 @@ module frame_path
     .select_b_idle     (select_b_idle),
     .select_b_fit      (select_b_fit),
     .select_b_gap      (select_b_gap),
+    .select_b_long     (select_b_long),
+    .select_b_cut      (select_b_cut),
     .select_b_done     (select_b_done),
     .select_b_end      (select_b_end),
     .select_b_length   (select_b_length),
@@ -295,6 +311,8 @@ module frame_path
     .select_b_idle     (select_b_idle),
     .select_b_fit      (select_b_fit),
     .select_b_gap      (select_b_gap),
+    .select_b_long     (select_b_long),
+    .select_b_cut      (select_b_cut),
     .select_b_done     (select_b_done),
     .select_b_end      (select_b_end),
     .select_b_length   (select_b_length),

@@ -19,10 +19,12 @@ module output_aligner
   input  logic         select_b_idle,
   input  logic         select_b_fit,
   input  logic         select_b_gap,
+  input  logic         select_b_long,
+  input  logic [1:0]   select_b_cut,
   input  logic         select_b_done,
   input  logic [2:0]   select_b_end,
   input  logic [13:0]  select_b_length,
-  input  logic [11:0]  select_b_position,
+  input  logic [13:0]  select_b_position,
   input  logic [13:0]  select_words,
   input  logic         select_b_resume,
   input  logic [15:0]  record_port_id,
@@ -71,8 +73,9 @@ module output_aligner
   logic        merged_select;
   assign merged_select = select_valid && select_kind == 2'd0;
 
-  // per-port read position and straddled header
-  logic [11:0] position [16];
+  // per-port byte position, cut of the open fragment and straddled header
+  logic [13:0] position [16];
+  logic [1:0]  cut [16];
   logic [13:0] tail_length [16];
   logic [15:0] tail_last;
   logic [15:0] carry_staged;
@@ -86,15 +89,20 @@ module output_aligner
   logic        a_carry;
   send_info_t  source_info;
   logic [8:0]  source_base;
-  logic [11:0] source_position;
+  logic [13:0] source_position;
   logic [2:0]  source_words;
   logic [1:0]  payload_start;
   logic        source_drop;
-  logic [9:0]  ring_dword;
+  logic [15:0] a_left;
+  logic [4:0]  a_bytes;
+  logic [4:0]  b_bytes;
+  logic [4:0]  source_bytes;
+  logic [11:0] ring_byte;
   logic [6:0]  ring_row;
   logic [6:0]  lane_row [4];
   logic [3:0]  lane_needed;
   logic [2:0]  window_start;
+  logic [1:0]  window_shift;
   logic [2:0]  frees;
   logic [11:0] split_words;
   logic [13:0] header_length;
@@ -103,12 +111,14 @@ module output_aligner
   logic [2:0]  part [4];
   logic [1:0]  idle_code;
   logic [15:0] fcs_offset;
-  logic [15:0] carry_left;
   logic [2:0]  carry_bytes;
 
   always_comb begin
-    logic [2:0] a_end_sum;
-    logic [2:0] b_end_sum;
+    logic [4:0] a_span;
+    logic [4:0] b_span;
+    logic [4:0] a_end_sum;
+    logic [4:0] b_end_sum;
+    logic [4:0] last_byte;
     a_words = select_a_data ? select_end - {2'd0, select_a_tail} : 3'd0;
     b_stop = select_b_done ? select_b_end : 3'd4;
     b_words = (select_b_data && b_stop > select_end + 3'd2) ? b_stop - select_end - 3'd2 : 3'd0;
@@ -121,44 +131,65 @@ module output_aligner
     payload_start = use_b ? select_end[1:0] + 2'd2 : {1'b0, select_a_tail};
     source_drop = !use_b && select_a_drop;
 
-    // staging rows under the 32-byte window. A frame starts on a ring lane, so its dword position is
-    // added to twice its lane base.
-    ring_dword = {source_base, 1'b0} + 10'(source_position);
-    window_start = ring_dword[2:0];
-    ring_row = ring_dword[9:3];
+    // frame bytes of each part, short of the word by the frame end or by a split fragment's padding
+    a_left = {2'd0, select_a_info.length} - {2'd0, position[select_port]};
+    a_span = {a_words, 2'b00} - ((select_a_done && !select_a_last) ? {3'd0, cut[select_port]} : 5'd0);
+    if (a_left[15] || a_words == '0) begin
+      a_bytes = '0;
+    end else if (a_left < {11'd0, a_span}) begin
+      a_bytes = a_left[4:0];
+    end else begin
+      a_bytes = a_span;
+    end
+    b_span = {b_words, 2'b00} - ((select_b_done && !select_b_fit) ? {3'd0, select_b_cut} : 5'd0);
+    if (b_words == '0) begin
+      b_bytes = '0;
+    end else if ({2'd0, select_b_length} < {11'd0, b_span}) begin
+      b_bytes = select_b_length[4:0];
+    end else begin
+      b_bytes = b_span;
+    end
+    source_bytes = use_b ? b_bytes : a_bytes;
+
+    // staging rows under the 32-byte window. A frame starts on a ring lane, so its byte position is
+    // added to eight times its lane base.
+    ring_byte = {source_base, 3'b000} + 12'(source_position);
+    window_start = ring_byte[4:2];
+    window_shift = ring_byte[1:0];
+    ring_row = ring_byte[11:5];
     for (int lane = 0; lane < 4; lane++) begin
       lane_row[lane] = (lane[1:0] >= window_start[2:1]) ? ring_row : ring_row + 7'd1;
     end
     lane_needed = '0;
-    for (int index = 0; index < 4; index++) begin
-      logic [1:0] lane;
-      lane = 2'((window_start + index[2:0]) >> 1);
-      if (index[2:0] < source_words) begin
-        lane_needed[lane] = 1'b1;
+    last_byte = {2'd0, ring_byte[2:0]} + source_bytes - 5'd1;
+    for (int index = 0; index < 3; index++) begin
+      if (source_bytes != '0 && index[1:0] <= last_byte[4:3]) begin
+        lane_needed[2'(ring_byte[4:3] + index[1:0])] = 1'b1;
       end
     end
 
     // lanes freed: each lane completed, and the part-used last lane at the frame end
-    a_end_sum = {2'd0, position[select_port][0]} + a_words;
-    b_end_sum = {2'd0, select_b_position[0]} + b_words;
+    a_end_sum = {2'd0, position[select_port][2:0]} + a_bytes;
+    b_end_sum = {2'd0, select_b_position[2:0]} + b_bytes;
     frees = '0;
     if (select_a_data && !select_a_drop) begin
-      frees = frees + {1'b0, a_end_sum[2:1]};
-      if (select_a_done && select_a_last && a_end_sum[0]) begin
+      frees = frees + {1'b0, a_end_sum[4:3]};
+      if (select_a_done && select_a_last && a_end_sum[2:0] != '0) begin
         frees = frees + 3'd1;
       end
     end
     if (select_b_data) begin
-      frees = frees + {1'b0, b_end_sum[2:1]};
-      if (select_b_done && select_b_fit && b_end_sum[0]) begin
+      frees = frees + {1'b0, b_end_sum[4:3]};
+      if (select_b_done && select_b_fit && b_end_sum[2:0] != '0) begin
         frees = frees + 3'd1;
       end
     end
 
     // header of a new fragment, or the second half of a straddled one
-    split_words = 12'({select_words, 2'b00} - {13'd0, select_end} - (select_b_gap ? 16'd4 : 16'd2));
+    split_words = 12'({select_words, 2'b00} - {13'd0, select_end}
+                      - (select_b_gap ? (select_b_long ? 16'd5 : 16'd4) : 16'd2));
     if (select_b_data) begin
-      header_length = select_b_fit ? select_b_length : {split_words, 2'b00};
+      header_length = select_b_fit ? select_b_length : 14'({split_words, 2'b00} - {12'd0, select_b_cut});
       header_last = select_b_fit;
       header_info = select_b_info;
     end else begin
@@ -206,14 +237,13 @@ module output_aligner
     endcase
 
     // frame byte arithmetic for fcs, padding and counting
-    fcs_offset = {2'd0, source_info.length} - 16'd4 - {2'd0, source_position, 2'b00};
-    carry_left = {2'd0, select_a_info.length} - {2'd0, position[select_port], 2'b00};
-    if (carry_left[15]) begin
+    fcs_offset = {2'd0, source_info.length} - 16'd4 - {2'd0, source_position};
+    if (a_left[15]) begin
       carry_bytes = '0;
-    end else if (carry_left >= 16'd4) begin
+    end else if (a_left >= 16'd4) begin
       carry_bytes = 3'd4;
     end else begin
-      carry_bytes = carry_left[2:0];
+      carry_bytes = a_left[2:0];
     end
   end
 
@@ -222,9 +252,12 @@ module output_aligner
     for (int port = 0; port < 16; port++) begin
       if (merged_select && select_port == port[3:0]) begin
         if (select_b_data) begin
-          position[port] <= select_b_position + {9'd0, b_words};
+          position[port] <= select_b_position + {9'd0, b_words, 2'b00};
         end else begin
-          position[port] <= position[port] + {9'd0, a_words};
+          position[port] <= position[port] + {9'd0, a_words, 2'b00};
+        end
+        if (select_b_data && !select_b_fit) begin
+          cut[port] <= select_b_cut;
         end
         if (select_b_data && select_end == 3'd3) begin
           tail_length[port] <= header_length;
@@ -248,6 +281,8 @@ module output_aligner
   logic         address_valid;
   logic [3:0]   address_port;
   logic [2:0]   address_window;
+  logic [1:0]   address_shift;
+  logic [4:0]   address_bytes;
   logic [6:0]   address_row [4];
   logic [3:0]   address_needed;
   logic         address_drop;
@@ -257,7 +292,7 @@ module output_aligner
   logic [1:0]   address_idle;
   logic [50:0]  address_fields;
   logic [15:0]  address_fcs_offset;
-  logic [11:0]  address_position;
+  logic [13:0]  address_position;
   logic [31:0]  address_fcs_term;
   logic         address_rewrite;
   logic [14:0]  address_new_tci;
@@ -280,6 +315,8 @@ module output_aligner
   always_ff @(posedge clk_stage_read) begin
     address_port <= select_port;
     address_window <= window_start;
+    address_shift <= window_shift;
+    address_bytes <= source_bytes;
     address_row <= lane_row;
     address_needed <= lane_needed;
     address_drop <= source_drop || fab_down;
@@ -343,25 +380,26 @@ module output_aligner
       relative = 16'(index) - address_fcs_offset;
       byte_fcs[index] = !relative[15] && relative < 16'd4;
       byte_fcs_index[index] = relative[1:0];
-      byte_zero[index] = !relative[15] && relative >= 16'd4;
-      byte_tci[index] = address_rewrite && address_position <= 12'd3
-                     && (16'(index) + {2'd0, address_position, 2'b00} == 16'd14
-                         || 16'(index) + {2'd0, address_position, 2'b00} == 16'd15);
+      byte_zero[index] = (!relative[15] && relative >= 16'd4)
+                      || (index[4:0] >= address_bytes && index[4:0] < {address_words, 2'b00});
+      byte_tci[index] = address_rewrite && address_position <= 14'd15
+                     && (16'(index) + {2'd0, address_position} == 16'd14
+                         || 16'(index) + {2'd0, address_position} == 16'd15);
     end
   end
 
-  // payload bytes of the word, for the byte counter
+  // frame bytes in the four after the word, which a later frame end takes as its carry
   logic [15:0] source_left;
-  logic [4:0]  source_bytes;
+  logic [2:0]  carry_need;
 
   always_comb begin
-    source_left = address_fcs_offset + 16'd4;
-    if (source_left[15] || address_words == '0) begin
-      source_bytes = '0;
-    end else if (source_left >= {11'd0, address_words, 2'b00}) begin
-      source_bytes = {address_words, 2'b00};
+    source_left = address_fcs_offset + 16'd4 - {11'd0, address_words, 2'b00};
+    if (source_left[15] || source_left == '0) begin
+      carry_need = '0;
+    end else if (source_left >= 16'd4) begin
+      carry_need = 3'd4;
     end else begin
-      source_bytes = source_left[4:0];
+      carry_need = source_left[2:0];
     end
   end
 
@@ -386,9 +424,11 @@ module output_aligner
   always_ff @(posedge clk_stage_read) begin
     for (int port = 0; port < 16; port++) begin
       if (address_valid && address_port == port[3:0] && address_words != '0) begin
-        logic [1:0] next_lane;
-        next_lane = 2'((address_window + address_words) >> 1);
-        carry_staged[port] <= lane_staged[next_lane];
+        logic [4:0] first;
+        logic [4:0] last;
+        first = {address_window, address_shift} + {address_words, 2'b00};
+        last = first + {2'd0, carry_need} - 5'd1;
+        carry_staged[port] <= carry_need == '0 || (lane_staged[first[4:3]] && lane_staged[last[4:3]]);
       end
     end
   end
@@ -396,6 +436,7 @@ module output_aligner
   logic         read_valid;
   logic [3:0]   read_port;
   logic [2:0]   read_window;
+  logic [1:0]   read_shift;
   logic [3:0]   read_staged;
   logic         read_drop;
   logic [2:0]   read_words;
@@ -407,6 +448,7 @@ module output_aligner
   logic [19:0]  read_fcs;
   logic [1:0]   read_fcs_index [20];
   logic [19:0]  read_tci;
+  logic         read_tci_odd;
   logic [31:0]  read_fcs_term;
   logic [14:0]  read_new_tci;
   logic [4:0]   read_bytes;
@@ -426,6 +468,7 @@ module output_aligner
   always_ff @(posedge clk_stage_read) begin
     read_port <= address_port;
     read_window <= address_window;
+    read_shift <= address_shift;
     read_staged <= lane_staged;
     read_drop <= address_drop;
     read_words <= address_words;
@@ -437,9 +480,10 @@ module output_aligner
     read_fcs <= byte_fcs;
     read_fcs_index <= byte_fcs_index;
     read_tci <= byte_tci;
+    read_tci_odd <= address_position[0];
     read_fcs_term <= address_fcs_term;
     read_new_tci <= address_new_tci;
-    read_bytes <= source_bytes + (address_a_carry ? {2'd0, address_carry_bytes} : 5'd0);
+    read_bytes <= address_bytes + (address_a_carry ? {2'd0, address_carry_bytes} : 5'd0);
     read_frame <= address_frame;
     read_split <= address_split;
     read_idle_start <= address_idle_start;
@@ -451,6 +495,7 @@ module output_aligner
   logic [3:0]   data_port;
   logic [255:0] data_window;
   logic [2:0]   data_window_start;
+  logic [1:0]   data_shift;
   logic [3:0]   data_staged;
   logic         data_drop;
   logic [2:0]   data_words;
@@ -462,6 +507,7 @@ module output_aligner
   logic [19:0]  data_fcs;
   logic [1:0]   data_fcs_index [20];
   logic [19:0]  data_tci;
+  logic         data_tci_odd;
   logic [31:0]  data_fcs_term;
   logic [14:0]  data_new_tci;
   logic [4:0]   data_bytes;
@@ -482,6 +528,7 @@ module output_aligner
     data_port <= read_port;
     data_window <= {read_data[0], read_data[1], read_data[2], read_data[3]};
     data_window_start <= read_window;
+    data_shift <= read_shift;
     data_staged <= read_staged;
     data_drop <= read_drop;
     data_words <= read_words;
@@ -493,6 +540,7 @@ module output_aligner
     data_fcs <= read_fcs;
     data_fcs_index <= read_fcs_index;
     data_tci <= read_tci;
+    data_tci_odd <= read_tci_odd;
     data_fcs_term <= read_fcs_term;
     data_new_tci <= read_new_tci;
     data_bytes <= read_bytes;
@@ -502,22 +550,26 @@ module output_aligner
     data_underrun <= read_underrun;
   end
 
-  // rotate stage: window dwords in frame order, then tag and fcs edits
+  // rotate stage: window dwords in frame order, the byte offset, then tag and fcs edits
   logic [31:0] window_dword [8];
+  logic [7:0]  window_byte [24];
   logic [7:0]  stream_byte [20];
 
   always_comb begin
     for (int dword = 0; dword < 8; dword++) begin
       window_dword[dword] = data_staged[dword / 2] ? data_window[255 - 32 * dword -: 32] : 32'd0;
     end
-    for (int index = 0; index < 5; index++) begin
+    for (int index = 0; index < 6; index++) begin
       logic [2:0]  select;
       logic [31:0] value;
       select = data_window_start + index[2:0];
       value = window_dword[select];
       for (int byte_index = 0; byte_index < 4; byte_index++) begin
-        stream_byte[4 * index + byte_index] = value[31 - 8 * byte_index -: 8];
+        window_byte[4 * index + byte_index] = value[31 - 8 * byte_index -: 8];
       end
+    end
+    for (int index = 0; index < 20; index++) begin
+      stream_byte[index] = window_byte[index + int'(data_shift)];
     end
   end
 
@@ -528,7 +580,8 @@ module output_aligner
       logic [7:0] value;
       value = stream_byte[index];
       if (data_tci[index]) begin
-        if (index > 0 && data_tci[index - 1]) begin
+        // byte 15 of the frame takes the vid's low bits, and a rest may start there
+        if (index[0] ^ data_tci_odd) begin
           value = data_new_tci[7:0];
         end else begin
           value = {data_new_tci[14:12], value[4], data_new_tci[11:8]};

@@ -13,6 +13,8 @@ module pull_control (
   // first-word fit limits of each port's waiting frame
   input  logic [13:0] fit_words [16],
   input  logic [13:0] gap_words [16],
+  input  logic [13:0] short_words [16],
+  input  logic [13:0] shorter_words [16],
   input  logic [15:0] plan_ok,
 
   output logic        capture_valid,
@@ -23,6 +25,8 @@ module pull_control (
   output logic [13:0] start_words,
   output logic [15:0] start_fits,
   output logic [15:0] start_gap,
+  output logic [15:0] start_short,
+  output logic [15:0] start_shorter,
   output logic [15:0] start_planned,
   output logic [13:0] words_left [16],
 
@@ -64,6 +68,8 @@ module pull_control (
     for (int port = 0; port < 16; port++) begin
       start_fits[port] <= phy_frame_words >= fit_words[port];
       start_gap[port] <= phy_frame_words == gap_words[port];
+      start_short[port] <= phy_frame_words == short_words[port];
+      start_shorter[port] <= phy_frame_words == shorter_words[port];
     end
     start_planned <= plan_ok;
   end

@@ -17,9 +17,13 @@ module segmenter
   input  logic [15:0] start_fits,
   input  logic [15:0] start_gap,
   input  logic [15:0] start_planned,
+  input  logic [15:0] start_short,
+  input  logic [15:0] start_shorter,
   input  logic [13:0] words_left [16],
   output logic [13:0] fit_words [16],
   output logic [13:0] gap_words [16],
+  output logic [13:0] short_words [16],
+  output logic [13:0] shorter_words [16],
   output logic [15:0] plan_ok,
 
   // held frames and the result queue
@@ -51,10 +55,12 @@ module segmenter
   output logic        select_b_idle,
   output logic        select_b_fit,
   output logic        select_b_gap,
+  output logic        select_b_long,
+  output logic [1:0]  select_b_cut,
   output logic        select_b_done,
   output logic [2:0]  select_b_end,
   output logic [13:0] select_b_length,
-  output logic [11:0] select_b_position,
+  output logic [13:0] select_b_position,
   output logic [13:0] select_words,
   output logic        select_b_resume,
   output send_info_t  select_a_info,
@@ -82,17 +88,21 @@ module segmenter
     logic [13:0] left;
     logic        to_end;
     logic        idle_end;
+    logic        idle_long;
     logic        header_tail;
     logic        ready;
     logic        ready_late;
     logic [15:0] need_less;
     logic [2:0]  need_low;
     logic        need_small;
+    logic [1:0]  length_low;
     logic [16:0] margin;
     logic        first;
     logic        first_fits;
     logic        first_gap;
     logic        first_planned;
+    logic        first_short;
+    logic        first_shorter;
     logic [13:0] words;
   } port_view_t;
 
@@ -107,12 +117,15 @@ module segmenter
     logic        b_idle;
     logic        b_fit;
     logic        b_gap;
+    logic        b_long;
+    logic [1:0]  b_cut;
     logic        b_done;
     logic [2:0]  b_end;
     logic [1:0]  next_mode;
     logic [13:0] next_left;
     logic        next_to_end;
     logic        next_idle_end;
+    logic        next_idle_long;
     logic        next_header_tail;
   } word_plan_t;
 
@@ -138,7 +151,13 @@ module segmenter
     logic        gap;
     logic        margin_negative;
     logic        margin_large;
+    logic        margin_near;
     logic [3:0]  margin_small;
+    logic [3:0]  short_by;
+    logic        short_one;
+    logic        short_three;
+    logic        pad_three;
+    logic        no_count;
     logic [13:0] left_new;
     logic        tiny;
 
@@ -147,6 +166,7 @@ module segmenter
     plan.next_left = view.left;
     plan.next_to_end = view.to_end;
     plan.next_idle_end = view.idle_end;
+    plan.next_idle_long = view.idle_long;
     plan.next_header_tail = view.header_tail;
 
     // end of the frame in progress
@@ -157,7 +177,11 @@ module segmenter
         plan.a_tail = view.header_tail;
         if (view.to_end) begin
           plan.a_done = view.words == 14'd1;
-          plan.a_end = (plan.a_done && view.idle_end) ? 3'd2 : 3'd4;
+          if (plan.a_done && view.idle_end) begin
+            plan.a_end = view.idle_long ? 3'd1 : 3'd2;
+          end else begin
+            plan.a_end = 3'd4;
+          end
         end else begin
           plan.a_done = view.left <= 14'd4;
           plan.a_end = plan.a_done ? view.left[2:0] : 3'd4;
@@ -190,11 +214,35 @@ module segmenter
       gap = !margin_negative && !margin_large && margin_small == {1'b0, plan.a_end} + 4'd1;
     end
 
+    // a split may not leave a rest of 1 to 4 or 9 bytes, which one-word downstream frames could never take
+    margin_near = !margin_large && (!margin_negative || view.margin[15:2] == '1);
+    short_by = view.margin[3:0] - {1'b0, plan.a_end};
+    pad_three = view.length_low == 2'd1;
+    if (view.first) begin
+      short_one = view.first_short;
+      short_three = view.first_shorter;
+    end else begin
+      short_one = margin_near && short_by == 4'hF;
+      short_three = margin_near && short_by == 4'hD && pad_three;
+    end
+    no_count = (gap && space_is_four) || (gap && pad_three && view.words == 14'd2 && plan.a_end == 3'd3)
+            || (short_one && pad_three && view.words == 14'd1);
+
     plan.b_data = room && (plan.a_end[1] ? view.ready_late : view.ready) && (!view.first || view.first_planned) && space
-               && !(gap && !fits && space_is_four);
+               && (fits || !no_count);
     plan.b_idle = room && !plan.b_data;
     plan.b_fit = fits;
-    plan.b_gap = !fits && gap;
+    plan.b_gap = !fits && (gap || (short_one && pad_three));
+    plan.b_long = !fits && gap && pad_three;
+    if (gap || short_one) begin
+      if (pad_three) begin
+        plan.b_cut = gap ? 2'd0 : 2'd1;
+      end else begin
+        plan.b_cut = 2'd1 - view.length_low;
+      end
+    end else begin
+      plan.b_cut = {1'b0, short_three};
+    end
 
     left_new = 14'(view.need_less + {13'd0, plan.a_end});
     tiny = view.need_small && ({1'b0, view.need_low} + {1'b0, plan.a_end} <= 4'd4);
@@ -214,6 +262,7 @@ module segmenter
       plan.next_left = view.left;
       plan.next_to_end = view.to_end;
       plan.next_idle_end = view.idle_end;
+      plan.next_idle_long = view.idle_long;
       plan.next_header_tail = view.header_tail;
     end else if (plan.b_data) begin
       if (plan.b_done) begin
@@ -223,6 +272,7 @@ module segmenter
         plan.next_left = left_new;
         plan.next_to_end = !fits;
         plan.next_idle_end = plan.b_gap;
+        plan.next_idle_long = plan.b_long;
         plan.next_header_tail = plan.a_end == 3'd3;
       end
     end else if (plan.b_idle) begin
@@ -241,6 +291,7 @@ module segmenter
   logic [13:0] left [16];
   logic [15:0] to_end;
   logic [15:0] idle_end;
+  logic [15:0] idle_long;
   logic [15:0] header_tail;
   logic [1:0]  current_slot [16];
   logic [15:0] current_last;
@@ -257,7 +308,7 @@ module segmenter
   logic [1:0]  next_slot [16];
   logic [15:0] pending_loaded;
   logic [13:0] pending_length [16];
-  logic [11:0] pending_position [16];
+  logic [13:0] pending_position [16];
   logic [12:0] need [16];
   logic [15:0] need_less [16];
   logic [16:0] margin [16];
@@ -285,9 +336,11 @@ module segmenter
   logic [13:0] split_words_left;
   logic [2:0]  split_end;
   logic        split_gap;
+  logic        split_long;
+  logic [1:0]  split_cut;
   logic        advance_valid;
   logic [3:0]  advance_port;
-  logic [11:0] advance_words;
+  logic [13:0] advance_bytes;
   logic [15:0] split_busy;
 
   logic        settle_valid;
@@ -309,17 +362,21 @@ module segmenter
       port_view[port].left = left[port];
       port_view[port].to_end = to_end[port];
       port_view[port].idle_end = idle_end[port];
+      port_view[port].idle_long = idle_long[port];
       port_view[port].header_tail = header_tail[port];
       port_view[port].ready = pending_ready[port];
       port_view[port].ready_late = pending_ready_late[port];
       port_view[port].need_less = need_less[port];
       port_view[port].need_low = need[port][2:0];
       port_view[port].need_small = need[port] <= 13'd4;
+      port_view[port].length_low = pending_length[port][1:0];
       port_view[port].margin = margin[port];
       port_view[port].first = start_hit[port];
       port_view[port].first_fits = start_fits[port];
       port_view[port].first_gap = start_gap[port];
       port_view[port].first_planned = start_planned[port];
+      port_view[port].first_short = start_short[port];
+      port_view[port].first_shorter = start_shorter[port];
       port_view[port].words = port_words[port];
       port_plan[port] = plan_word(port_view[port]);
 
@@ -360,6 +417,7 @@ module segmenter
         left[port] <= port_plan[port].next_left;
         to_end[port] <= port_plan[port].next_to_end;
         idle_end[port] <= port_plan[port].next_idle_end;
+        idle_long[port] <= port_plan[port].next_idle_long;
         header_tail[port] <= port_plan[port].next_header_tail;
       end
       if (pull_hit[port] && port_plan[port].b_data) begin
@@ -384,9 +442,11 @@ module segmenter
         pending_loaded[port] <= 1'b0;
         plan_ok[port] <= 1'b0;
       end else if (advance_valid && advance_port == port[3:0]) begin
-        pending_length[port] <= pending_length[port] - {advance_words, 2'b00};
-        pending_position[port] <= pending_position[port] + advance_words;
-        need[port] <= need[port] - {1'b0, advance_words};
+        pending_length[port] <= pending_length[port] - advance_bytes;
+        pending_position[port] <= pending_position[port] + advance_bytes;
+        plan_ok[port] <= 1'b0;
+      end else if (settle_valid && settle_port == port[3:0]) begin
+        need[port] <= 13'(({2'b00, pending_length[port]} + 16'd11) >> 2);
         plan_ok[port] <= 1'b0;
       end else if (port_split[port] || split_busy[port]) begin
         plan_ok[port] <= 1'b0;
@@ -436,6 +496,11 @@ module segmenter
       fit_words[port] <= {3'd0, need[port][12:2]} + {13'd0, need[port][1:0] != 2'd0}
                        + {13'd0, need[port][1:0] == 2'd3};
       gap_words[port] <= need[port][1:0] == 2'd3 ? {3'd0, need[port][12:2]} + 14'd1 : 14'd0;
+
+      // first-word limits one and three dwords short of the need
+      short_words[port] <= need[port][1:0] == 2'd1 ? {3'd0, need[port][12:2]} : 14'd0;
+      shorter_words[port] <= (need[port][1:0] == 2'd3 && pending_length[port][1:0] == 2'd1)
+                           ? {3'd0, need[port][12:2]} : 14'd0;
     end
   end
 
@@ -544,6 +609,8 @@ module segmenter
     select_b_idle <= plan.b_idle;
     select_b_fit <= plan.b_fit;
     select_b_gap <= plan.b_gap;
+    select_b_long <= plan.b_long;
+    select_b_cut <= plan.b_cut;
     select_b_done <= plan.b_done;
     select_b_end <= plan.b_end;
     select_b_slot <= {port_now, pending_slot[port_now]};
@@ -572,8 +639,11 @@ module segmenter
     split_words_left <= port_words[port_now];
     split_end <= plan.a_end;
     split_gap <= plan.b_gap;
+    split_long <= plan.b_long;
+    split_cut <= plan.b_cut;
     advance_port <= split_port;
-    advance_words <= 12'({split_words_left, 2'b00} - {13'd0, split_end} - (split_gap ? 16'd4 : 16'd2));
+    advance_bytes <= 14'({split_words_left, 4'b0000} - {13'd0, split_end, 2'b00}
+                         - (split_gap ? (split_long ? 18'd20 : 18'd16) : 18'd8) - {16'd0, split_cut});
     settle_port <= advance_port;
   end
 
@@ -632,7 +702,7 @@ module segmenter
       writer = {2'(bank), pick};
       writing = record_waiting[writer];
       reading = record_read && port_now[3:2] == bank;
-      data = {18'd0, pending_position[writer], 2'b00, pending_length[writer], pending_info[writer].port_id,
+      data = {18'd0, pending_position[writer], pending_length[writer], pending_info[writer].port_id,
               pending_info[writer].key_index};
       for (int index = 0; index < 4; index++) begin
         written[index] = writing && pick == index[1:0];
