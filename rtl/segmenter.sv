@@ -266,7 +266,7 @@ module segmenter
       plan.next_header_tail = view.header_tail;
     end else if (plan.b_data) begin
       if (plan.b_done) begin
-        plan.next_mode = plan.b_end == 3'd3 ? MODE_IDLE_TAIL : MODE_IDLE;
+        plan.next_mode = MODE_IDLE;
       end else begin
         plan.next_mode = MODE_DATA;
         plan.next_left = left_new;
