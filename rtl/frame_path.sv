@@ -62,8 +62,9 @@ module frame_path
   logic [13:0] words_left [16];
   logic [13:0] fit_words [16];
   logic [13:0] gap_words [16];
-  logic [13:0] short_words [16];
-  logic [13:0] shorter_words [16];
+  logic [10:0] quarter_words [16];
+  logic [15:0] short_kind;
+  logic [15:0] shorter_kind;
   logic [15:0] plan_ok;
 
   pull_control u_pull_control (
@@ -77,8 +78,9 @@ module frame_path
     .phy_frame_words (phy_frame_words),
     .fit_words       (fit_words),
     .gap_words       (gap_words),
-    .short_words     (short_words),
-    .shorter_words   (shorter_words),
+    .quarter_words   (quarter_words),
+    .short_kind      (short_kind),
+    .shorter_kind    (shorter_kind),
     .plan_ok         (plan_ok),
     .capture_valid   (capture_valid),
     .capture_port    (capture_port),
@@ -158,8 +160,9 @@ module frame_path
     .words_left        (words_left),
     .fit_words         (fit_words),
     .gap_words         (gap_words),
-    .short_words       (short_words),
-    .shorter_words     (shorter_words),
+    .quarter_words     (quarter_words),
+    .short_kind        (short_kind),
+    .shorter_kind      (shorter_kind),
     .plan_ok           (plan_ok),
     .slot_valid        (slot_valid),
     .entry_valid       (entry_valid),

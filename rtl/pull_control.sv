@@ -13,8 +13,9 @@ module pull_control (
   // first-word fit limits of each port's waiting frame
   input  logic [13:0] fit_words [16],
   input  logic [13:0] gap_words [16],
-  input  logic [13:0] short_words [16],
-  input  logic [13:0] shorter_words [16],
+  input  logic [10:0] quarter_words [16],
+  input  logic [15:0] short_kind,
+  input  logic [15:0] shorter_kind,
   input  logic [15:0] plan_ok,
 
   output logic        capture_valid,
@@ -68,8 +69,8 @@ module pull_control (
     for (int port = 0; port < 16; port++) begin
       start_fits[port] <= phy_frame_words >= fit_words[port];
       start_gap[port] <= phy_frame_words == gap_words[port];
-      start_short[port] <= phy_frame_words == short_words[port];
-      start_shorter[port] <= phy_frame_words == shorter_words[port];
+      start_short[port] <= phy_frame_words == {3'd0, quarter_words[port]} && short_kind[port];
+      start_shorter[port] <= phy_frame_words == {3'd0, quarter_words[port]} && shorter_kind[port];
     end
     start_planned <= plan_ok;
   end

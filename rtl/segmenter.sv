@@ -22,8 +22,9 @@ module segmenter
   input  logic [13:0] words_left [16],
   output logic [13:0] fit_words [16],
   output logic [13:0] gap_words [16],
-  output logic [13:0] short_words [16],
-  output logic [13:0] shorter_words [16],
+  output logic [10:0] quarter_words [16],
+  output logic [15:0] short_kind,
+  output logic [15:0] shorter_kind,
   output logic [15:0] plan_ok,
 
   // held frames and the result queue
@@ -387,6 +388,15 @@ module segmenter
     end
   end
 
+  // first words one or three dwords short of the need, where the rule moves the cut
+  always_comb begin
+    for (int port = 0; port < 16; port++) begin
+      quarter_words[port] = need[port][12:2];
+      short_kind[port] = need[port][1:0] == 2'd1;
+      shorter_kind[port] = need[port][1:0] == 2'd3 && pending_length[port][1:0] == 2'd1;
+    end
+  end
+
   // loading the next waiting frame, in queue order
   always_comb begin
     for (int port = 0; port < 16; port++) begin
@@ -496,11 +506,6 @@ module segmenter
       fit_words[port] <= {3'd0, need[port][12:2]} + {13'd0, need[port][1:0] != 2'd0}
                        + {13'd0, need[port][1:0] == 2'd3};
       gap_words[port] <= need[port][1:0] == 2'd3 ? {3'd0, need[port][12:2]} + 14'd1 : 14'd0;
-
-      // first-word limits one and three dwords short of the need
-      short_words[port] <= need[port][1:0] == 2'd1 ? {3'd0, need[port][12:2]} : 14'd0;
-      shorter_words[port] <= (need[port][1:0] == 2'd3 && pending_length[port][1:0] == 2'd1)
-                           ? {3'd0, need[port][12:2]} : 14'd0;
     end
   end
 
