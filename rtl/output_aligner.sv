@@ -112,6 +112,7 @@ module output_aligner
   logic [1:0]  idle_code;
   logic [15:0] fcs_offset;
   logic [2:0]  carry_bytes;
+  logic [3:0]  carry_lanes;
 
   always_comb begin
     logic [4:0] a_span;
@@ -119,6 +120,10 @@ module output_aligner
     logic [4:0] a_end_sum;
     logic [4:0] b_end_sum;
     logic [4:0] last_byte;
+    logic [15:0] carry_left;
+    logic [2:0]  carry_need;
+    logic [4:0]  carry_first;
+    logic [4:0]  carry_last;
     a_words = select_a_data ? select_end - {2'd0, select_a_tail} : 3'd0;
     b_stop = select_b_done ? select_b_end : 3'd4;
     b_words = (select_b_data && b_stop > select_end + 3'd2) ? b_stop - select_end - 3'd2 : 3'd0;
@@ -245,6 +250,23 @@ module output_aligner
     end else begin
       carry_bytes = a_left[2:0];
     end
+
+    // lanes of the frame bytes in the four after the word, which a later frame end takes as its carry
+    carry_left = fcs_offset + 16'd4 - {11'd0, source_words, 2'b00};
+    if (carry_left[15] || carry_left == '0) begin
+      carry_need = '0;
+    end else if (carry_left >= 16'd4) begin
+      carry_need = 3'd4;
+    end else begin
+      carry_need = carry_left[2:0];
+    end
+    carry_first = {window_start, window_shift} + {source_words, 2'b00};
+    carry_last = carry_first + {2'd0, carry_need} - 5'd1;
+    carry_lanes = '0;
+    if (carry_need != '0) begin
+      carry_lanes[carry_first[4:3]] = 1'b1;
+      carry_lanes[carry_last[4:3]] = 1'b1;
+    end
   end
 
   // per-port updates in pull order
@@ -282,6 +304,7 @@ module output_aligner
   logic [3:0]   address_port;
   logic [2:0]   address_window;
   logic [1:0]   address_shift;
+  logic [3:0]   address_carry_lanes;
   logic [4:0]   address_bytes;
   logic [6:0]   address_row [4];
   logic [3:0]   address_needed;
@@ -316,6 +339,7 @@ module output_aligner
     address_port <= select_port;
     address_window <= window_start;
     address_shift <= window_shift;
+    address_carry_lanes <= carry_lanes;
     address_bytes <= source_bytes;
     address_row <= lane_row;
     address_needed <= lane_needed;
@@ -388,21 +412,6 @@ module output_aligner
     end
   end
 
-  // frame bytes in the four after the word, which a later frame end takes as its carry
-  logic [15:0] source_left;
-  logic [2:0]  carry_need;
-
-  always_comb begin
-    source_left = address_fcs_offset + 16'd4 - {11'd0, address_words, 2'b00};
-    if (source_left[15] || source_left == '0) begin
-      carry_need = '0;
-    end else if (source_left >= 16'd4) begin
-      carry_need = 3'd4;
-    end else begin
-      carry_need = source_left[2:0];
-    end
-  end
-
   // staged rows, judged in the cycle of the staging read
   logic [3:0] lane_staged;
   logic       underrun;
@@ -424,11 +433,7 @@ module output_aligner
   always_ff @(posedge clk_stage_read) begin
     for (int port = 0; port < 16; port++) begin
       if (address_valid && address_port == port[3:0] && address_words != '0) begin
-        logic [4:0] first;
-        logic [4:0] last;
-        first = {address_window, address_shift} + {address_words, 2'b00};
-        last = first + {2'd0, carry_need} - 5'd1;
-        carry_staged[port] <= carry_need == '0 || (lane_staged[first[4:3]] && lane_staged[last[4:3]]);
+        carry_staged[port] <= (address_carry_lanes & ~lane_staged) == '0;
       end
     end
   end
