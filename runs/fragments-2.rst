@@ -1,0 +1,137 @@
+fragments-2: bench model and phases for cuts at any byte
+========================================================
+
+The bench model now follows the fragment rule that cuts and resumes a frame
+at any byte (review row W6). ``fragment_payload`` takes, where the whole rest
+does not fit, the largest count *C* of 1 to *R* - 1 for which 8 + pad4(*C*)
+equals *S* or is at most *S* - 8, and *R* - *C* is 5 to 8 or 10 or more. It
+returns 0 where no such count exists. The idle and fill judgements, the
+strict readiness check and the frame match all call it, so they follow the
+rule without changes of their own. A fragment with LF = 0 may now leave 0, 8
+or 12 bytes of the downstream frame. The padding check, the per-byte resume
+offsets and the idle frame sizes held no 4-byte assumption.
+
+At start-up the model compares ``fragment_payload`` with the case table for
+*S* from 8 to 200 bytes and *R* from 1 to 260 bytes, and checks a few points
+by value, among them no count at (*S*, *R*) = (12, 5), (16, 9) and (20, 5).
+Each receiver counts data fragments by case of the rule (``fragment_case``),
+separately for first fragments and resumed rests, so that a phase can show
+that it reached every case.
+
+Two cases of the list cannot be sent by any legal frame. A first fragment
+has *R* = *L* of 64 bytes or more, and a rest is resumed at the start of a
+downstream frame, where *S* is a multiple of 16. The rule never leaves a rest
+of 1 to 4 or 9 bytes. An enumeration over *S* to 396 and *L* to 699, with the
+rests it leaves followed through frames of 1 to 24 words, found no reachable
+point without a count other than *S* = 8. The no-count cases at *S* = 12, 16
+and 20 are therefore checked in the self-test only. Likewise, a first
+fragment of fewer than 16 bytes is cut only at *S* = 12, 16 or 20, where its
+count is 4, 8 or 12, so the TCI is never rewritten in a rest that starts at
+an odd byte. The nearest cases, the TCI in a rest at frame byte 4, 8 or 12
+and the FCS correction in rests that start at byte offsets 1 to 3, are sent.
+
+Phases
+------
+
+The phase ``one_word_frames`` now runs by default. Four phases follow it at
+the end of the split run, each on a random stream of its own. The plusarg
+``+phase=NAME`` runs one of the five alone after the table set-up.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 45 35
+
+   * - Phase
+     - Drives
+     - Checks
+   * - ``byte_cuts``
+     - 85 frames on 8 ports, each behind a lead frame that leaves *S* bytes,
+       or alone at a multiple of 16 bytes where it has more than 5 rows.
+       Every new case with pad 0 to 3 as a first fragment at the four dwords
+       of a word and at *S* of 128 to 288 bytes, and as a rest resumed in
+       downstream frames of 1, 2, 3, 5 to 8 and 12 to 25 words. The rests of
+       5 and 10 bytes follow in frames of 1 or 2 words.
+     - PLI, LF, payload and padding of every fragment, no idle frame where
+       the model has a count, each new case reached as a first fragment
+       and as a resumed rest, counters, ``UNDERRUN`` reads 0
+   * - ``byte_resume_offsets``
+     - 64 frames on 8 ports, cut by a new case so that the rest starts at
+       each byte 0 to 31 of a staging row, twice, behind lead frames that
+       differ by one word
+     - as above, and a rest resumed at every byte of a row
+   * - ``one_word_lengths``
+     - every port in one-word downstream frames, frames of 64 to 200 bytes
+       spread over the ports, and 4 frames of 1,001 to 1,100 bytes
+     - every frame sent, as above
+   * - ``byte_underrun``
+     - port 11, a 105-byte frame: 8 bytes in a one-word frame, 87 bytes in a
+       6-word frame (rest 97, three dwords over), then 5 and 5 bytes in
+       one-word frames. Row 3 returns 479 fab cycles after its request.
+     - frame byte 95 exact, bytes 96 to 104 zero, the header and framing
+       unchanged, ``UNDERRUN`` bit 11 set and cleared, the next frame exact
+
+Results on the present RTL
+--------------------------
+
+On the RTL of the main branch (cuts at 4-byte multiples), built with this
+bench, each phase run alone on seed 1 fails at its first changed cut::
+
+  one_word_frames      BENCH FAIL [4250000] port 6: fragment header 0022118000000004 (PLI 8, Port-ID 1180, key 2) at byte 0 with 16 left does not fit frame 1: expected PLI 7, Port-ID 1180, key 2, 80 of 97 bytes sent
+  byte_cuts            BENCH FAIL [4414000] port 1: fragment header 00f11040000018df (PLI 60, Port-ID 1040, key 1) at byte 84 with 76 left does not fit frame 2: expected PLI 59, Port-ID 1040, key 1, 0 of 64 bytes sent
+  byte_resume_offsets  BENCH FAIL [4434000] port 12: fragment header 0121130100000122 (PLI 72, Port-ID 1301, key 1) at byte 72 with 88 left does not fit frame 12: expected PLI 69, Port-ID 1301, key 1, 0 of 74 bytes sent
+  one_word_lengths     BENCH FAIL [4227000] port 1: fragment header 00211040000007f1 (PLI 8, Port-ID 1040, key 1) at byte 0 with 16 left does not fit frame 2: expected PLI 7, Port-ID 1040, key 1, 48 of 65 bytes sent
+  byte_underrun        BENCH FAIL [4315000] port 11: fragment header 016012c100001441 (PLI 88, Port-ID 12c1, key 0) at byte 0 with 96 left does not fit frame 1: expected PLI 87, Port-ID 12c1, key 0, 8 of 105 bytes sent
+
+The whole split run fails earlier, in the split sweep, where the whole rest
+would leave 4 bytes::
+
+  BENCH FAIL [8390000] port 1: fragment header 00f2104100001847 (PLI 60, Port-ID 1041, key 2) at byte 84 with 76 left does not fit frame 68: expected PLI 59, Port-ID 1041, key 2, 0 of 64 bytes sent
+
+With the new model, 37 of the 96 runs on seeds 1 to 8 fail on that RTL, each
+first at a fragment count that the new rule changes: split 1 to 8, mix 1 to
+8, short 1, 2 and 4 to 7, underrun 1, 3, 4, 6 and 7, fab_reset 1 to 3,
+core_reset 3 and 4, lookup 3 and 7, workload 3 and 4, and burst 5. The idle,
+gaps and csr_reset runs pass on every seed.
+
+Results on the RTL that cuts at any byte
+----------------------------------------
+
+Branch wip-w6 at 3a51213 was merged. Every run other than split passes on
+seeds 1 to 8 (88 of 88). The split run passes every phase up to and
+including ``one_word_lengths`` on seeds 1 to 8, and fails in
+``byte_underrun`` on every seed. The one-word downstream frame that carries
+the last 5 bytes (frame bytes 100 to 104, all in the late row 3) comes out
+as 16 zero bytes, its XGEM header included, although the interface keeps
+the framing and PLI in an underrun::
+
+  BENCH FAIL [52838000] port 11: fragment header 0000000000000000 (PLI 0, Port-ID 0000, key 0) at byte 0 with 16 left does not fit frame 2482: expected PLI 5, Port-ID 12c1, key 0, 100 of 105 bytes sent
+
+The rest before it, at frame byte 95, is right: byte 95 is exact and bytes
+96 to 99 read as zero (4 zero-filled bytes, ``UNDERRUN`` set). The case
+stays in as a miss for the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Result
+     - main RTL
+     - 3a51213
+   * - five phases alone, seed 1
+     - 5 fail
+     - 4 pass, ``byte_underrun`` fails
+   * - split run, seeds 1 to 8
+     - 8 fail (split sweep)
+     - 8 fail (``byte_underrun`` only)
+   * - other 11 runs, seeds 1 to 8
+     - 29 of 88 fail
+     - 88 of 88 pass
+   * - split run, simulated time to ``byte_underrun``
+     - 34.4 us for the whole run before this change
+     - 52.8 us
+
+The two case patches that could be made against the new RTL are listed in
+``tests/cases/bench/bench_cases.txt``. The benches of these results were
+built at -O0 to save compile time, so wall times are not comparable with
+the sign-off build. Line and branch coverage, synthesis and the sign-off
+bench were not run.
