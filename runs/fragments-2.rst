@@ -106,9 +106,17 @@ the framing and PLI in an underrun::
 
   BENCH FAIL [52838000] port 11: fragment header 0000000000000000 (PLI 0, Port-ID 0000, key 0) at byte 0 with 16 left does not fit frame 2482: expected PLI 5, Port-ID 12c1, key 0, 100 of 105 bytes sent
 
-The rest before it, at frame byte 95, is right: byte 95 is exact and bytes
-96 to 99 read as zero (4 zero-filled bytes, ``UNDERRUN`` set). The case
-stays in as a miss for the RTL.
+The rest before it, at frame byte 95, is right: byte 95 is exact, bytes 96
+to 99 read as zero (4 zero-filled bytes) and ``UNDERRUN`` bit 11 is set.
+The fault is older than the cut at any byte. In a copy of the phase whose
+110-byte frame is cut at 4-byte multiples (8 and 88 bytes, then a rest of 14
+bytes at frame byte 96 in a 2-word downstream frame, wholly in row 3), both
+the main RTL and 3a51213 send that word as zeros, header included::
+
+  BENCH FAIL [4328000] port 11: fragment header 0000000000000000 (PLI 0, Port-ID 0000, key 0) at byte 0 with 32 left does not fit frame 1: expected PLI 14, Port-ID 12c1, key 0, 96 of 110 bytes sent
+
+So a resumed rest whose first row is not staged loses its header. The phase
+stays in as a miss for the RTL, and the split run fails with it.
 
 .. list-table::
    :header-rows: 1
@@ -130,8 +138,43 @@ stays in as a miss for the RTL.
      - 34.4 us for the whole run before this change
      - 52.8 us
 
-The two case patches that could be made against the new RTL are listed in
-``tests/cases/bench/bench_cases.txt``. The benches of these results were
+Case patches
+------------
+
+Four patches against 3a51213 each put back one part of the cut at any byte.
+Each fails the split run on seed 1 with its listed message, and the phases
+run alone on seed 1 catch them as shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 34 40
+
+   * - Patch
+     - Defect
+     - Phases that fail alone
+   * - ``three_dwords_over.patch``
+     - no cut of 1 byte where the rest is three dwords over with pad 3
+     - ``byte_cuts``
+   * - ``rotate_no_shift.patch``
+     - rotate stage ignores the byte offset of the read position
+     - all five
+   * - ``over_one_cut.patch``
+     - no rest of 5 where the rest is one dword over, inside a downstream
+       frame
+     - ``byte_cuts``, ``byte_resume_offsets``
+   * - ``start_over_one.patch``
+     - the same at the start of a downstream frame
+     - ``one_word_frames``, ``one_word_lengths``, ``byte_cuts``
+
+The messages listed for them are specific to the patch, because the split
+run already fails in ``byte_underrun`` without a patch. No patch was made
+for ``byte_underrun``, which needs the RTL mended first (a patch would then
+put back the zero header), nor for the no-count terms at 16 bytes left,
+which no legal frame reaches. With ``start_over_one.patch`` every phase of
+the split run before ``one_word_frames`` passes, so the split run of the
+sign-off would not have caught it without that phase.
+
+The benches of these results were
 built at -O0 to save compile time, so wall times are not comparable with
 the sign-off build. Line and branch coverage, synthesis and the sign-off
 bench were not run.
