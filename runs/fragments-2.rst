@@ -18,7 +18,7 @@ Each receiver counts data fragments by case of the rule (``fragment_case``),
 separately for first fragments and resumed rests, so that a phase can show
 that it reached every case.
 
-Two cases of the list cannot be sent by any legal frame. A first fragment
+Some cases of the rule cannot be met by any legal frame. A first fragment
 has *R* = *L* of 64 bytes or more, and a rest is resumed at the start of a
 downstream frame, where *S* is a multiple of 16. The rule never leaves a rest
 of 1 to 4 or 9 bytes. An enumeration over *S* to 396 and *L* to 699, with the
