@@ -96,8 +96,9 @@ gaps and csr_reset runs pass on every seed.
 Results on the RTL that cuts at any byte
 ----------------------------------------
 
-Branch wip-w6 at 3a51213 was merged. Every run other than split passes on
-seeds 1 to 8 (88 of 88). The split run passes every phase up to and
+Branch wip-w6 was merged at 3a51213 and again at 0ce47c7, with the same
+results on both. Every run other than split passes on seeds 1 to 8 (88 of
+88). The split run passes every phase up to and
 including ``one_word_lengths`` on seeds 1 to 8, and fails in
 ``byte_underrun`` on every seed. The one-word downstream frame that carries
 the last 5 bytes (frame bytes 100 to 104, all in the late row 3) comes out
@@ -124,7 +125,7 @@ stays in as a miss for the RTL, and the split run fails with it.
 
    * - Result
      - main RTL
-     - 3a51213
+     - 3a51213, 0ce47c7
    * - five phases alone, seed 1
      - 5 fail
      - 4 pass, ``byte_underrun`` fails
@@ -141,7 +142,7 @@ stays in as a miss for the RTL, and the split run fails with it.
 Case patches
 ------------
 
-Four patches against 3a51213 each put back one part of the cut at any byte.
+Four patches against 0ce47c7 each put back one part of the cut at any byte.
 Each fails the split run on seed 1 with its listed message, and the phases
 run alone on seed 1 catch them as shown.
 
