@@ -791,8 +791,10 @@ its last operation has left it.
      - any port has a held descriptor, an open fragment or a saved fragment
        to resume
    * - ``stage_read``
-     - a held descriptor has its first rows staged, a fragment is open, or a
-       header or data word is in stages 1 to 5
+     - a held descriptor has its first rows staged, a fragment is open, a
+       split frame waits to resume, or a header or data word is in stages 1
+       to 5. A rest may be resumed with none of its bytes staged after a
+       late return, and its header must still be sent
    * - ``counters``
      - a counter event is two cycles from its counter, or a register counter
        access is pending

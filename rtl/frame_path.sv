@@ -139,6 +139,7 @@ module frame_path
   logic [15:0] record_port_id;
   logic [1:0]  record_key_index;
   logic        fragment_open;
+  logic        rest_waiting;
   logic        segment_wake;
 
   segmenter u_segmenter (
@@ -203,6 +204,7 @@ module frame_path
     .record_port_id    (record_port_id),
     .record_key_index  (record_key_index),
     .fragment_open     (fragment_open),
+    .rest_waiting      (rest_waiting),
     .frames_held       (frames_held),
     .wake              (segment_wake)
   );
@@ -377,6 +379,6 @@ module frame_path
   end
 
   assign wake_segment = segment_wake || fetch_busy;
-  assign wake_stage_read = lanes_staged || fragment_open || merged_in_flight || fab_down;
+  assign wake_stage_read = lanes_staged || fragment_open || rest_waiting || merged_in_flight || fab_down;
 
 endmodule

@@ -72,6 +72,7 @@ module segmenter
   output logic [1:0]  record_key_index,
 
   output logic        fragment_open,
+  output logic        rest_waiting,
   output logic        frames_held,
   output logic        wake
 );
@@ -738,15 +739,20 @@ module segmenter
 
   // region wake
   logic any_open;
+  logic any_rest;
 
+  // a rest may be resumed with none of its bytes staged, and its header must still be sent
   always_comb begin
     any_open = 1'b0;
+    any_rest = 1'b0;
     for (int port = 0; port < 16; port++) begin
       any_open = any_open || mode[port] == MODE_DATA;
+      any_rest = any_rest || (pending_loaded[port] && entry_started[{port[3:0], pending_slot[port]}]);
     end
   end
 
   assign fragment_open = any_open;
+  assign rest_waiting = any_rest;
   assign frames_held = any_open || (entry_valid != '0);
   assign entry_next = next_slot;
   assign wake = (slot_valid != '0) || (entry_valid != '0) || any_open || fab_down || split_valid || advance_valid || settle_valid;
