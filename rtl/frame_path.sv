@@ -56,10 +56,15 @@ module frame_path
   logic [13:0] start_words;
   logic [15:0] start_fits;
   logic [15:0] start_gap;
+  logic [15:0] start_short;
+  logic [15:0] start_shorter;
   logic [15:0] start_planned;
   logic [13:0] words_left [16];
   logic [13:0] fit_words [16];
   logic [13:0] gap_words [16];
+  logic [10:0] quarter_words [16];
+  logic [15:0] short_kind;
+  logic [15:0] shorter_kind;
   logic [15:0] plan_ok;
 
   pull_control u_pull_control (
@@ -73,6 +78,9 @@ module frame_path
     .phy_frame_words (phy_frame_words),
     .fit_words       (fit_words),
     .gap_words       (gap_words),
+    .quarter_words   (quarter_words),
+    .short_kind      (short_kind),
+    .shorter_kind    (shorter_kind),
     .plan_ok         (plan_ok),
     .capture_valid   (capture_valid),
     .capture_port    (capture_port),
@@ -83,6 +91,8 @@ module frame_path
     .start_words     (start_words),
     .start_fits      (start_fits),
     .start_gap       (start_gap),
+    .start_short     (start_short),
+    .start_shorter   (start_shorter),
     .start_planned   (start_planned),
     .words_left      (words_left),
     .frame_error_set (frame_error_set)
@@ -114,10 +124,12 @@ module frame_path
   logic        select_b_idle;
   logic        select_b_fit;
   logic        select_b_gap;
+  logic        select_b_long;
+  logic [1:0]  select_b_cut;
   logic        select_b_done;
   logic [2:0]  select_b_end;
   logic [13:0] select_b_length;
-  logic [11:0] select_b_position;
+  logic [13:0] select_b_position;
   logic [13:0] select_words;
   logic        select_b_resume;
   send_info_t  select_a_info;
@@ -127,6 +139,7 @@ module frame_path
   logic [15:0] record_port_id;
   logic [1:0]  record_key_index;
   logic        fragment_open;
+  logic        rest_waiting;
   logic        segment_wake;
 
   segmenter u_segmenter (
@@ -142,10 +155,15 @@ module frame_path
     .start_words       (start_words),
     .start_fits        (start_fits),
     .start_gap         (start_gap),
+    .start_short       (start_short),
+    .start_shorter     (start_shorter),
     .start_planned     (start_planned),
     .words_left        (words_left),
     .fit_words         (fit_words),
     .gap_words         (gap_words),
+    .quarter_words     (quarter_words),
+    .short_kind        (short_kind),
+    .shorter_kind      (shorter_kind),
     .plan_ok           (plan_ok),
     .slot_valid        (slot_valid),
     .entry_valid       (entry_valid),
@@ -171,6 +189,8 @@ module frame_path
     .select_b_idle     (select_b_idle),
     .select_b_fit      (select_b_fit),
     .select_b_gap      (select_b_gap),
+    .select_b_long     (select_b_long),
+    .select_b_cut      (select_b_cut),
     .select_b_done     (select_b_done),
     .select_b_end      (select_b_end),
     .select_b_length   (select_b_length),
@@ -184,6 +204,7 @@ module frame_path
     .record_port_id    (record_port_id),
     .record_key_index  (record_key_index),
     .fragment_open     (fragment_open),
+    .rest_waiting      (rest_waiting),
     .frames_held       (frames_held),
     .wake              (segment_wake)
   );
@@ -295,6 +316,8 @@ module frame_path
     .select_b_idle     (select_b_idle),
     .select_b_fit      (select_b_fit),
     .select_b_gap      (select_b_gap),
+    .select_b_long     (select_b_long),
+    .select_b_cut      (select_b_cut),
     .select_b_done     (select_b_done),
     .select_b_end      (select_b_end),
     .select_b_length   (select_b_length),
@@ -356,6 +379,6 @@ module frame_path
   end
 
   assign wake_segment = segment_wake || fetch_busy;
-  assign wake_stage_read = lanes_staged || fragment_open || merged_in_flight || fab_down;
+  assign wake_stage_read = lanes_staged || fragment_open || rest_waiting || merged_in_flight || fab_down;
 
 endmodule
