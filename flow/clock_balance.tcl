@@ -89,11 +89,12 @@ proc hang_buffer {buffer leaf root pin goal {early 0} {feed 0} {at_hold 0}} {
   list $best $best_error
 }
 
-proc nearest_leaf {root x y} {
+proc nearest_leaf {root x y {skip_drivers {}}} {
   set block [ord::get_db_block]
   set nearest ""
   set nearest_distance inf
   foreach leaf [leaf_nets $root] {
+    if {[get_full_name [driver_of_net $leaf]] in $skip_drivers} continue
     lassign [centre_of $block [driver_of_net $leaf]] leaf_x leaf_y
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     if {$distance < $nearest_distance} {
@@ -316,8 +317,11 @@ puts [format "clock balance: fab registers without a gate, %d delay buffers, lat
 # Each macro gets its own buffer beside its clock pin, fed from a tree level, because a far leaf or the pin's load
 # alone would make it late. The macros hold their inputs for 50 ps after the clock at every corner (typical-only
 # views), so the level is chosen where hold is closed: the first level whose arrival at the fast corner is not later
-# than the mean arrival there of the registers that launch into the macro's inputs (of the pin's own clock family:
-# fab_clk for fab pins, core_clk and csr_clk for the others). Route-16 hung them at the slow corner on the domain's
+# than the mean arrival there of the registers that launch into the macro's inputs (of the pin's own clock: fab_clk for
+# fab pins, core_clk for the others). The csr registers that write the tables stand 75 to 150 ps after the core leaves
+# in functional mode and 25 ps after them in shift mode, so they hold any macro that the core registers hold; counted
+# in the mean, they put the lookup banks and the translation macro up to 100 ps after the core registers that address
+# them and past the core insertion limit, and gave 1,397 hold buffers on macro pins (route-30). Route-16 hung them at the slow corner on the domain's
 # insertion target, which left the staging regfiles' write clock 17 to 20 ps after the read-return registers that
 # feed their 256 write data pins, and 1,088 hold buffers on macro pins; the inputs have 59 to 428 ps of setup slack
 # at SS (route-16), which the earlier clock takes from.
@@ -348,14 +352,16 @@ foreach entry $::macro_clock_pins {
   if {!$found} {
     lassign [centre_of $block [get_cells $inst_name]] pin_x pin_y
   }
-  set leaf [nearest_leaf $root $pin_x $pin_y]
+  # A macro buffer already hung is a leaf too, and bank 3 once hung behind bank 2's, two buffers and 30 um of wire
+  # later (route-30: 468 ps at SS). Only the tree's own leaves are taken.
+  set leaf [nearest_leaf $root $pin_x $pin_y $::balance_buffers]
   $iterm connect [$block findNet $leaf]
   set macro_pin [get_pins $inst_name/$pin_name]
   insert_buffer -load_pins [list [get_full_name $macro_pin]] -buffer_cell BUFx6f_ASAP7_75t_L \
     -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]] \
     -buffer_name clock_macro -net_name clock_macro
   set buffer [driver_of_net [get_nets -of_objects $macro_pin]]
-  set family [expr {$root eq $::fab_net ? {fab_clk} : {core_clk csr_clk}}]
+  set family [expr {$root eq $::fab_net ? {fab_clk} : {core_clk}}]
   set launch [hold_arrivals [launching_clock_pins $inst_name [dict get $macro_pin_names $inst_name]] $family]
   if {[llength $launch]} {
     set goal [mean $launch]
