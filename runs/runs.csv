@@ -52,3 +52,8 @@ route-28,4e54713,routed and ECO,-63.6,,+5.6,,0,,,244.404 x 195.480,release 1.2 R
 route-29,a05e045,routed and ECO,met (value not read),,met,,0,,,244.404 x 195.480,RTL with the fragment start and refill urgency mends; 550 ps only on the core-side Gray pointers; sign-off slack 45 of 45 and crossings pass; trunk report: core leaves to 390.7 ps (skew 106.5) at macro clock pins and csr leaves 399.6 ps
 route-30,794a61f,routed and ECO (release 1.3 build),+8.4,0,+5.4 (shift FF),27 gcell edges over capacity,0,148026,22186,244.404 x 195.480,make final and make signoff in the working checkout at 4 threads; every RTL mend of release 1.3; 7630 hold buffers (1739 scan links); trunk misses core leaf 459.3 ps and skew 195.9 ps at macro clock pins and csr leaf 468.0 ps
 signoff-16,794a61f,record and full sign-off (--record),+8.4,0,+5.4,27 gcell edges over capacity,0,148026,22186,244.404 x 195.480,layout of route-30; SIGNOFF FAIL (26 passed; failed: goals cell_area_um2 22186 and power_mw 104.65; open: mutants 25 of 30 pending tool: row); renews runs/signoff.csv; IR 1.02%
+route-31a,working tree after 26a222f,clock tree and global route,-60.0 (after the tree's repair),-1536.2,not judged,18 gcell edges over capacity,not routed,not counted,not measured,244.404 x 195.480,route-30 placement; csr trunk of seven BUFx12f repeaters from the csr root to the csr registers' centre; csr leaves 595.3 ps (487.9 before); dropped
+route-31b,working tree after 26a222f,clock tree and global route,-2.4 (after the tree's repair),-7.0,not judged,24 gcell edges over capacity,not routed,not counted,not measured,244.404 x 195.480,csr registers held in a placement region in the band east of the staging row with the csr trunk; csr leaves 525.2 ps; fab leaves 385.2 ps against 350; dropped
+route-31c,working tree after 26a222f,clock tree,not judged,not judged,not judged,not routed,not routed,not counted,not measured,244.404 x 195.480,route-30 placement with 4bdaea1 and -distance_between_buffers 40 for every tree; core insertion target 427.6 ps (312.6 without); stopped after the tree
+route-31d,working tree after 26a222f,clock tree and global route,-17.4 (after the tree's repair),-116.1,not judged,19 gcell edges over capacity,not routed,not counted,not measured,244.404 x 195.480,4bdaea1 with the csr placement region and no trunk; csr leaves 438.1 ps; fab leaves 385.0 ps against 350; dropped
+route-31,4bdaea1,routed and ECO,+12.6,0,+5.2 (shift FF),19 gcell edges over capacity,0,147979,22210.3,244.404 x 195.480,route-30 design with macro clocks hung on their core launching registers; trunk core leaves 322.2 ps and skew 62.3 ps (met); csr leaves 459.4 ps (miss); 6145 hold buffers (1716 scan links; 1183 core into csr; 283 macro pins); SLVT 19.47%; power 104.72 mW (signoff --only power,goals); sign-off slack 48 of 48
