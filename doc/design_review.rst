@@ -12,7 +12,8 @@ lockup latches, given only the requirements and the plan. Rows V1 to V15 are
 the findings of a fifth review, of the staging, start rule and refill
 queueing sections revised to pack frames at lane granularity, given only the
 requirements and the plan. Rows W1 to W8 are defects of the release 1.2
-RTL, each shown by a legal case run through it. Each row gives the failing
+RTL, each shown by a legal case run through it, and row W9 a defect that a
+testbench phase for W6 found in the release 1.3 RTL. Each row gives the failing
 case that was shown, the fix taken into the plan or the interface
 specification, and the test or run that covers it. A row stays open until
 that test or run exists and passes.
@@ -634,17 +635,18 @@ that test or run exists and passes.
        only, and the last byte and every later frame of the port wait for
        ever.
      - high
-     - None yet. A 16-byte downstream frame holds one fragment of 5 to 8
-       bytes, so no split may leave a rest of 1 to 4 or 9 bytes. Frames of
-       65 to 68 bytes, 73 to 76 bytes and every 8 bytes on cannot be cut
-       into such pieces at 4-byte multiples, so the rule needs cuts at any
-       byte. The segmenter, the fragment record and the output aligner
-       resume a fragment only at a 4-byte position of its frame.
-     - split run with ``+one_word``, phase ``one_word_frames``
-       (``runs/fragments-1.rst``)
-     - open: fails on the RTL (frame of 97 bytes, 96 sent). The phase stays
-       out of the sign-off runs until fragments are cut and resumed at any
-       byte.
+     - A split never leaves a rest of 1 to 4 or 9 bytes, which a one-word
+       downstream frame cannot take. The fragment carries the largest count
+       that leaves a rest of 5 to 8 or 10 or more and ends the downstream
+       frame or leaves an 8- or 12-byte idle frame (interface, Data
+       fragments). Fragments are cut and resumed at any byte: byte
+       positions in the segmenter, the fragment record and the aligner, a
+       byte shift in the rotate stage, zero cut bytes and lanes freed by
+       the bytes read.
+     - split run, phases ``one_word_frames``, ``byte_cuts``,
+       ``byte_resume_offsets``, ``one_word_lengths`` and ``byte_underrun``
+       (``runs/fragments-2.rst``)
+     - closed: passes on seeds 1 to 8, fails on the release 1.3 RTL
    * - W7
      - The 800 ps bound on every path between ``fab_clk`` and the
        ``core_clk`` family left 3.8 ps of a core period for the clock skew
@@ -671,3 +673,17 @@ that test or run exists and passes.
      - ``make buffers`` in ``make signoff``
      - closed: the check takes 6,000 and fails route-30 at 7,630, which
        stands in ``signoff/pending``
+   * - W9
+     - A rest resumed with none of its bytes staged, after a late return
+       outside the read latency bound: the word that carries its header
+       leaves the block as 16 zero bytes, header included, although an
+       underrun keeps the XGEM framing and PLI.
+     - medium
+     - The ``stage_read`` region also wakes while a split frame waits to
+       resume. It had stayed closed, since no lane was staged and no
+       fragment open, and the resumed word was never clocked through the
+       aligner.
+     - split run, phase ``byte_underrun``
+     - closed: passes on seeds 1 to 8. A copy of the phase with cuts at
+       4-byte multiples gives the zero header on the release 1.3 RTL
+       (``runs/fragments-2.rst``)

@@ -390,25 +390,23 @@ the frame left to send, the fragment carries all *R* bytes with LF = 1 when 8
 + pad4(*R*) is at most *S* and does not leave exactly 4 bytes, where pad4
 rounds up to a multiple of 4. Otherwise the fragment has LF = 0 and carries
 the largest count *C* of 1 to *R* - 1 for which 8 + pad4(*C*) equals *S* or
-is at most *S* - 8, and *R* - *C* is 5 to 8 or 10 or more. The fragment
-then ends the downstream frame, or an idle frame of 8 or 12 bytes follows
-it. Every rest that this leaves can be sent on in downstream frames of any
-length, one word included, so each frame completes whatever the lengths of
-the downstream frames that follow.
+is at most *S* - 8, and *R* - *C* is 5 to 8 or 10 or more. Its payload is
+the *C* bytes followed by pad4(*C*) - *C* zero bytes, and the downstream frame
+ends right after it or with an idle frame of 8 or 12 bytes. A rest of 1 to 4
+or 9 bytes is never left, because a one-word downstream frame could not
+carry it, so each frame completes whatever the lengths of the downstream
+frames that follow.
 
 Where no count exists, no fragment starts and the downstream frame ends with
-idle frames. This is the case with 8 bytes left, and with 12 or 20 bytes
-left and *R* of 5. With 16 bytes left it would also be the case for *R* of 1
-to 4 or 9, which the rule never leaves. The rest of a split frame is resumed
-as the first data fragment
-of the port's next downstream frame, once it is ready as above. Idle frames
-may come before it while it is not ready, which happens only in a pull up to
-5 ``core_clk`` cycles after the pull of the word that carries the split
-fragment's header. The frame that
-follows a resumed fragment is ready no sooner than three ``core_clk`` cycles
-after the pull that carries the resumed fragment's header, so a resumed
-fragment of 32 bytes or less, pulled back to back, is followed by an idle
-frame.
+idle frames. For frames of legal length this happens only with 8 bytes left.
+The rest of a split frame is resumed, at whatever byte of the frame it
+starts, as the first data fragment of the port's next downstream frame, once
+it is ready as above. Idle frames may come before it while it is not ready,
+which happens only in a pull up to 5 ``core_clk`` cycles after the pull of
+the word that carries the split fragment's header. The frame that follows a
+resumed fragment is ready no sooner than three ``core_clk`` cycles after the
+pull that carries the resumed fragment's header, so a resumed fragment of 32
+bytes or less, pulled back to back, is followed by an idle frame.
 
 Payload bytes are the frame's bytes from the packet buffer, in order, with two
 changes:

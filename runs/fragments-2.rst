@@ -1,5 +1,41 @@
-fragments-2: bench model and phases for cuts at any byte
-========================================================
+fragments-2: cuts at any byte
+=============================
+
+Review row W6 is mended in the RTL (3a51213 to e68b855) and in the bench
+model. The segmenter finds the count of the new rule from the waiting frame's
+dword shortfall and the two low bits of its rest (plan, Output path), and a
+split fragment's PLI is its dword count less a cut of 0 to 3 bytes. Waiting
+frame positions, the fragment record and the aligner's read positions are
+in bytes. The rotate stage shifts by 0 to 3 bytes after the dword select,
+cut bytes are zero, and lanes are claimed and freed by the frame bytes that
+a word reads, so a lane shared by a cut and its rest is freed with the rest.
+The TCI bytes are told apart by byte parity, since a rest may in principle
+start at byte 15.
+
+Three later commits followed from synthesis and layout trials. The first
+form kept two 14-bit first-word thresholds a port (448 flops), now replaced
+by the need's upper bits and two flags. A global route of the second form
+missed setup by 16.6 ps from ``seen_count`` to ``carry_staged``, so the
+carry's lanes are now chosen at the select stage. The straddled idle header
+after a fragment done in its header's word is gone, since it followed only
+a rest of 1 to 4 bytes, which the rule no longer leaves (the branch that
+coverage found unreached).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Synthesis
+     - 26a222f
+     - c5082d1
+   * - area
+     - 30,921.5 um2
+     - 31,103.6 um2
+   * - worst slack
+     - -189.8 ps
+     - -173.0 ps
+
+The bench side follows.
 
 The bench model now follows the fragment rule that cuts and resumes a frame
 at any byte (review row W6). ``fragment_payload`` takes, where the whole rest
@@ -116,28 +152,38 @@ the main RTL and 3a51213 send that word as zeros, header included::
 
   BENCH FAIL [4328000] port 11: fragment header 0000000000000000 (PLI 0, Port-ID 0000, key 0) at byte 0 with 32 left does not fit frame 1: expected PLI 14, Port-ID 12c1, key 0, 96 of 110 bytes sent
 
-So a resumed rest whose first row is not staged loses its header. The phase
-stays in as a miss for the RTL, and the split run fails with it.
+So a resumed rest whose first row is not staged loses its header. The cause
+is the ``stage_read`` region: a rest is resumed without a staging check, and
+with no lane staged and no fragment open the region stayed closed, so the
+resumed word left the aligner unclocked as zeros. Commit e68b855 wakes the
+region while any port's waiting frame has started, and the split run then
+passes on seeds 1 to 8 (review row W9). The case patch ``rest_wake.patch``
+takes the wake term out again and fails the split run with the zero header.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 31 23 23 23
 
    * - Result
      - main RTL
      - 3a51213, 0ce47c7
+     - e68b855
    * - five phases alone, seed 1
      - 5 fail
      - 4 pass, ``byte_underrun`` fails
+     - 5 pass
    * - split run, seeds 1 to 8
      - 8 fail (split sweep)
      - 8 fail (``byte_underrun`` only)
+     - 8 pass
    * - other 11 runs, seeds 1 to 8
      - 29 of 88 fail
      - 88 of 88 pass
-   * - split run, simulated time to ``byte_underrun``
-     - 34.4 us for the whole run before this change
-     - 52.8 us
+     - 88 of 88 pass
+   * - split run, simulated time
+     - 34.4 us before this change
+     - 52.8 us to ``byte_underrun``
+     - not read
 
 Case patches
 ------------
