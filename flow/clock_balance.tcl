@@ -305,7 +305,11 @@ while {[llength $direct_pins] && $fab_target - $centre > $step / 2 && $added < 2
   set direct_pins [list [get_full_name [get_pins -of_objects $buffer -filter "direction == input"]]]
   estimate_parasitics -placement
   set new_centre [midpoint [late_arrivals [fab_direct_sinks]]]
-  set step [expr {max(5.0, $new_centre - $centre)}]
+  # The first buffer also brings the wire from the root to its place, so only later buffers set the step. Measured on
+  # the first, the step stopped the loop one buffer short of the target (route-32, fab skew 94.5 ps).
+  if {$added > 0} {
+    set step [expr {max(5.0, $new_centre - $centre)}]
+  }
   set centre $new_centre
   incr added
 }
