@@ -517,7 +517,8 @@ adds 228 flops in all, and the rotation a 4-way multiplexer on the 256
 return bits between the return register and the register files. Synthesis
 gives 557.8 um2 more cells than release 1.1 (30,543.9 to 31,101.7 um2 with
 the macros, before the scan swap), and the floorplan check gives 69.8%
-starting utilization of the frozen outline, against its limit of 70%. The
+starting utilization of the frozen outline, against the 70% limit that
+the check then held. The
 first packed RTL took 1,097 um2 and 71.0%. The hold buffers are added after
 the floorplan and cannot recover that figure.
 
@@ -1271,9 +1272,11 @@ The RTL is frozen at commit 204d791. Its synthesis gives 75,568 cells and
 12,937 um2 of macros fills 52.0% of a 244.404 x 195.480 um core (1.25:1).
 The die is 248.724 x 199.800 um, with 2.16 um from the core to each edge.
 The floorplan script holds this outline from now on. Cells added after the
-freeze raise the starting utilization instead (68.6% with the result queue),
-and the floorplan check holds the frozen outline and a starting utilization
-of at most 70%, above which routing was not tried. Any later RTL change
+freeze raise the starting utilization instead (68.6% with the result queue,
+70.4% with fragments cut at any byte), and the floorplan check holds the
+frozen outline and a starting utilization of at most 71%. Route-33 routed
+at 70.4% with no violation and no gcell edge over capacity, and no layout
+above 71% was tried. Any later RTL change
 must name, in its commit, the report, review finding or failing test that
 calls for it.
 

@@ -12,8 +12,8 @@ port are sent from a result queue.
 
 ![Floorplan of balloch_dsf by clock region](doc/images/balloch_dsf_regions.png)
 
-The picture is the routed layout of run route-30, the release 1.3 build
-(commit 794a61f), drawn by `make picture-regions`: macros named, registers
+The picture is the routed layout of run route-33, the release 1.3 build
+(commit 857adfe), drawn by `make picture-regions`: macros named, registers
 coloured by clock region (the ungated core_clk branch in red), pins at the
 die edge, no wires. The translation table stands on the east edge, the
 lookup banks north-east, the fragment-state RAMs south-east and the staging
@@ -191,15 +191,15 @@ place-and-route, simulation and equivalence tools named in
 | `make buffers`, `make overflow` | hold and repair buffers of the routed layout by mode, corner, tree and load, with the hold buffer limits; global route overflow |
 
 Release 1.3's layout is `make signoff SIGNOFF_ARGS=--record` at commit
-794a61f (route-30). Runs repeat exactly only at a fixed thread count, so the
+857adfe or later (route-33); later commits change documents and the
+testbench only. Runs repeat exactly only at a fixed thread count, so the
 default is 4 threads (`THREADS` in `tools/tools.mk`); another count gives
 another layout, which was not run to sign-off. The sign-off command refuses
 `--release` and `--record` in one run, so a release renews the record
 first, commits `runs/signoff.csv`, and then runs `signoff run
 signoff/balloch_dsf.toml --release` on the same build. Earlier releases
-rebuild from their own commits (Earlier releases, above). The one-word
-downstream frame phase of review row W6, which fails on the RTL, runs as
-the split run with `+one_word` added (`runs/fragments-1.rst`).
+rebuild from their own commits (Earlier releases, above). One phase of the
+split run can be run alone with `+phase=NAME` (`runs/fragments-2.rst`).
 
 `.ci/run` installs what it needs and calls `make ci`, which runs the bench
 beside synthesis and placement and then the checks of the placed design
