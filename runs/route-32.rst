@@ -7,7 +7,11 @@ cut at any byte (review row W6), the ``stage_read`` wake for a waiting rest
 built with ``make final`` in the working checkout with an empty build
 folder at the default of 4 threads. Route-33 (commit 857adfe) changes only
 the fab delay step in ``flow/clock_balance.tcl`` and was rebuilt from the
-clock tree in the same folder. Sign-off-17 judged route-33.
+clock tree in the same folder. Signoff-19 (``-j 8``) judged route-33.
+Signoff-17 and signoff-18, on the same layout with the command's default
+of one job a core, were each killed by the kernel for lack of memory (a
+sign-off process of 8.8 and 13.1 GB, the first with a CI rehearsal beside
+it) and judged nothing.
 
 Route-32
 --------
@@ -117,5 +121,18 @@ write data pins each. That trade was not run.
      - same placement
 
 The area rises by about 250 um2 over route-30 with the new RTL (synthesis
-gave 182 um2 more), and the goal of 21,700 um2 stays missed. Sign-off
-figures of route-33 are in ``doc/release-1.3.rst``.
+gave 182 um2 more), and the goal of 21,700 um2 stays missed.
+
+Signoff-19
+----------
+
+The sign-off command judged route-33 with 25 checks passing. Setup at SS
+misses by 0.095 ps on one of 55,930 endpoints, the staged-lane compare of
+the start rule (``seen_count[11][2]`` to ``early_ready_late[11]``), which
+the flow's own timing after the ECO stage read as met. No ECO on the
+sign-off parasitics was run. Hold passes at +7.3 ps (shift, FF), IR drop is
+0.66%, coverage 100% of 1,681 lines and 523 branches. The mutant draw on
+the new RTL catches 24 of 30: survivor 1 is new, and argued equivalent in
+``signoff/pending``. The goals ``cell_area_um2`` (22,466 um2) and
+``power_mw`` (104.52 mW) stay missed. ``doc/release-1.3.rst`` gives the
+figures beside release 1.2's.

@@ -57,3 +57,8 @@ route-31b,working tree after 26a222f,clock tree and global route,-2.4 (after the
 route-31c,working tree after 26a222f,clock tree,not judged,not judged,not judged,not routed,not routed,not counted,not measured,244.404 x 195.480,route-30 placement with 4bdaea1 and -distance_between_buffers 40 for every tree; core insertion target 427.6 ps (312.6 without); stopped after the tree
 route-31d,working tree after 26a222f,clock tree and global route,-17.4 (after the tree's repair),-116.1,not judged,19 gcell edges over capacity,not routed,not counted,not measured,244.404 x 195.480,4bdaea1 with the csr placement region and no trunk; csr leaves 438.1 ps; fab leaves 385.0 ps against 350; dropped
 route-31,4bdaea1,routed and ECO,+12.6,0,+5.2 (shift FF),19 gcell edges over capacity,0,147979,22210.3,244.404 x 195.480,route-30 design with macro clocks hung on their core launching registers; trunk core leaves 322.2 ps and skew 62.3 ps (met); csr leaves 459.4 ps (miss); 6145 hold buffers (1716 scan links; 1183 core into csr; 283 macro pins); SLVT 19.47%; power 104.72 mW (signoff --only power,goals); sign-off slack 48 of 48
+route-32,3ef2446,routed and ECO,not read,,not read,1 gcell edge over capacity,0,142755 placed,22441.2,244.404 x 195.480,make final in the working checkout at 4 threads from an empty build folder; cuts at any byte and the waiting-rest wake; trunk core 317.2 ps and skew 48.0 ps and csr leaves 396.8 ps (met); fab skew 94.5 ps (miss); 4601 hold buffers (1731 scan links); area from the final report
+route-33,857adfe,routed and ECO (release 1.3 build),-0.1,0,+7.3 (shift FF),0 gcell edges over capacity,0,150633,22466,244.404 x 195.480,route-32 rebuilt from the clock tree with the fab delay step taken from the second buffer; trunk core 317.8 ps and skew 48.7 ps and csr leaves 399.3 ps (met); fab skew 94.6 ps (miss) at two staging register file write clocks; 4654 hold buffers (1779 scan links; 728 core into csr; 126 macro pins); SLVT 17.36%; idle power 10.36%
+signoff-17,375fb82,full sign-off (--record),not judged,,not judged,,,,,244.404 x 195.480,layout of route-33; killed by the kernel for lack of memory after 35 minutes with a CI rehearsal beside it; judged nothing
+signoff-18,3f77af3,full sign-off (--record),not judged,,not judged,,,,,244.404 x 195.480,layout of route-33; killed by the kernel for lack of memory (sign-off process 13.1 GB) after 6 minutes; judged nothing
+signoff-19,3f77af3,record and full sign-off (--record -j 8),-0.1,0,+7.3,0 gcell edges over capacity,0,150633,22466,244.404 x 195.480,layout of route-33; SIGNOFF FAIL (25 passed; failed: slack setup/func/SS -0.095 ps on one endpoint; open: mutants 24 of 30 pending tool: row and goals cell_area_um2 22466 and power_mw 104.52); renews runs/signoff.csv; IR 0.66%; coverage 100% of 1681 lines and 523 branches
