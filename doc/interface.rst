@@ -376,14 +376,15 @@ A row counts as staged at most 6 ns after its return at the pins.
 
 A port sends an idle frame only while its next frame is not ready in this
 sense, or as the fill at the end of a downstream frame that the rules below
-ask for. Because the first rows of a frame must be staged, or sure to arrive
-in time under the burst bound, before its header is sent, a frame that
-follows one ending in a partly filled staging row can find its last rows
-requested too late and wait one or two pulls of its port. A port sends no
-idle frame other than the fill when its frames are all multiples of 32 bytes
-long, it has a backlog, it is pulled at most once in every 16 cycles, the
-traffic manager sends a descriptor within 40 ns of each credit for it, and
-read returns come within 100 ns.
+ask for, or shortly after a fragment completed at a fab reset (Resets, the
+``fab_rst_n`` row). Because the first rows of a frame must be staged, or
+sure to arrive in time under the burst bound, before its header is sent, a
+frame that follows one ending in a partly filled staging row can find its
+last rows requested too late and wait one or two pulls of its port. A port
+sends no idle frame other than the fill when its frames are all multiples of
+32 bytes long, it has a backlog, it is pulled at most once in every 16
+cycles, the traffic manager sends a descriptor within 40 ns of each credit
+for it, and read returns come within 100 ns.
 
 With *S* bytes left in the downstream frame at the header and *R* bytes of
 the frame left to send, the fragment carries all *R* bytes with LF = 1 when 8
@@ -653,10 +654,10 @@ the reset pin falls. A descriptor accepted or a read request issued in those
 cycles is legal: the descriptor is discarded by the flush that follows, and
 the return of the request is discarded as described below.
 
-The valid outputs ``tm_read_req_valid``, ``phy_data_valid``, ``csr_rvalid``
-and ``csr_bvalid`` are registered. Each may still be high on the first edge
-of its clock after its own domain's reset pin falls, and the transfer on that
-edge is made. It is low from the second edge while the reset lasts.
+The valid outputs ``tm_read_req_valid`` and ``phy_data_valid`` are
+registered. Each may still be high on the first edge of its clock after its
+own domain's reset pin falls, and the transfer on that edge is made. It is
+low from the second edge while the reset lasts.
 
 .. list-table::
    :header-rows: 1
@@ -683,7 +684,9 @@ edge is made. It is low from the second edge while the reset lasts.
        port and address outputs are not defined while their valid is low.
      - A fragment already started is completed to its PLI with zero bytes,
        at the TCI and FCS positions too. It counts in counters 0, 1 and 3
-       as its header gives and is not an underrun.
+       as its header gives and is not an underrun. Up to 8 ``core_clk``
+       cycles after the pull of the completion's last word, the port may
+       send idle frames while its next frame is ready.
        Every frame whose first row has been requested is dropped, whether it
        has started or not, and a slot that still holds such a frame is freed.
        A frame whose first read request had been granted inside the block
