@@ -348,6 +348,18 @@ foreach entry $::macro_clock_pins {
   dict lappend macro_pin_names [lindex $entry 0] [lindex $entry 1]
 }
 set fab_centre [midpoint [late_arrivals [tree_sinks $::fab_net]]]
+# The level chosen at the fast corner can still leave a macro far ahead of its domain's registers at SS, since the
+# macro's branch is mostly wire, whose delay changes little between the corners, while the registers' branches are
+# mostly cells: the write clocks of staging regfiles 2 and 3 came 60 to 95 ps ahead of the fab registers at SS and put
+# the fab skew at 94.6 ps against the 80 ps limit (route-33). So no macro clock pin may come earlier at SS than its
+# domain's latest register less a window of 60 ps, 20 ps inside the limit for the routed wires to come (the fab
+# registers' latest moved 4.2 ps from the tree to the routed design on route-33). A pin short of that gets delay
+# buffers beside its own buffer, and the repairs below put hold buffers on its data pins where the later clock needs
+# them.
+set macro_skew_window 60.0
+set domain_latest [dict create \
+  $::fab_net [tcl::mathfunc::max {*}[late_arrivals [tree_sinks $::fab_net]]] \
+  core [tcl::mathfunc::max {*}[concat {*}[lmap net $::region_nets { late_arrivals [tree_sinks $net] }]]]]
 foreach entry $::macro_clock_pins {
   lassign $entry inst_name pin_name root
   set inst [$block findInst $inst_name]
@@ -377,6 +389,24 @@ foreach entry $::macro_clock_pins {
     puts [format "clock balance: %s/%s on %s, %.1f ps from its goal" $inst_name $pin_name $net $error]
   }
   lappend ::balance_buffers [get_full_name $buffer]
+  set floor [expr {[dict get $domain_latest [expr {$root eq $::fab_net ? $::fab_net : {core}}]] - $macro_skew_window}]
+  set buffer_input [get_full_name [get_pins -of_objects $buffer -filter "direction == input"]]
+  lassign [centre_of $block $buffer] buffer_x buffer_y
+  set added 0
+  while {[get_property $macro_pin arrival_max_rise] < $floor && $added < 8} {
+    insert_buffer -load_pins [list $buffer_input] -buffer_cell BUFx4_ASAP7_75t_L \
+      -location [list [expr {double($buffer_x) / $dbu}] [expr {double($buffer_y) / $dbu}]] \
+      -buffer_name clock_macro_delay -net_name clock_macro_delay
+    set delay_buffer [driver_of_net [get_nets -of_objects [get_pins $buffer_input]]]
+    lappend ::balance_buffers [get_full_name $delay_buffer]
+    set buffer_input [get_full_name [get_pins -of_objects $delay_buffer -filter "direction == input"]]
+    estimate_parasitics -placement
+    incr added
+  }
+  if {$added} {
+    puts [format "clock balance: %s/%s, %d delay buffers, %.1f ps at SS against the floor of %.1f" $inst_name $pin_name \
+      $added [get_property $macro_pin arrival_max_rise] $floor]
+  }
 }
 
 estimate_parasitics -placement

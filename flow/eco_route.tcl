@@ -69,6 +69,96 @@ if {[llength $touched]} {
   set report [pin_buffers $block $report]
 }
 
+# useful skew on the routed wires
+# The longest core paths, the staged-lane compare of the start rule (staging seen_count into fetch early_ready) and the
+# aligner's staged carry, run through about 25 levels of SLVT logic into registers whose own launched paths keep 150
+# to 500 ps of setup slack, and the repairs leave them a few ps short on the routed design: route-33 read -5.8 ps here
+# after the repair above, which found no sizing or buffering that paid, and sign-off read -0.095 ps. Such a register
+# takes its clock later instead. The registers short of the 10 ps setup margin get a delay buffer ahead of their clock
+# pins, one SLVT buffer for up to 4 registers of one leaf net, sized to its load, if each register keeps 60 ps of setup
+# slack on the paths it launches and 25 ps of hold slack at its data input, at either corner, and its clock, 25 ps
+# later, stays 15 ps inside the trunk's insertion limit of 350 ps. A trial with LVT buffers and up to 8 registers a
+# buffer added 26 to 46 ps at SS and put the latest core leaf at 346.5 ps. Only the leaf nets and the new nets are routed
+# again. Shift-mode hold is repaired below, at its inputs too.
+proc useful_skew_round {block round} {
+  set dbu [$block getDbUnitsPerMicron]
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  set spef [file rootname $::env(ECO_DRC_REPORT)]_skew_$round.spef
+  write_spef $spef
+  read_spef $spef
+  read_sdc $::env(FUNCTIONAL_SDC)
+  set_propagated_clock [all_clocks]
+  unset_case_analysis [get_ports {test_mode scan_en}]
+  set registers [all_registers -clock core_clk -edge_triggered]
+  set groups {}
+  foreach register $registers {
+    set setup inf
+    set hold inf
+    set out_slack inf
+    set clock_pin ""
+    foreach pin [get_pins -of_objects $register] {
+      set direction [get_property $pin direction]
+      if {$direction eq "input"} {
+        if {[get_property $pin is_register_clock]} {
+          set clock_pin $pin
+          continue
+        }
+        # the data input alone: the scan input and enable are timed in shift mode below
+        if {![regexp {/D$} [get_full_name $pin]]} continue
+        set slack [get_property $pin slack_max]
+        if {$slack ne "INF" && $slack < $setup} { set setup $slack }
+        set slack [get_property $pin slack_min]
+        if {$slack ne "INF" && $slack < $hold} { set hold $slack }
+      } elseif {$direction eq "output"} {
+        set slack [get_property $pin slack_max]
+        if {$slack ne "INF" && $slack < $out_slack} { set out_slack $slack }
+      }
+    }
+    if {$setup >= 10.0 || $clock_pin eq ""} continue
+    set arrival [get_property $clock_pin arrival_max_rise]
+    set fits [expr {$out_slack >= 60.0 && $hold >= 25.0 && $arrival + 25.0 <= 335.0}]
+    puts [format "eco: useful skew round %d, %s setup %.1f, launched %.1f, hold %.1f, clock %.1f ps%s" $round \
+      [get_full_name $register] $setup $out_slack $hold $arrival [expr {$fits ? "" : ", left"}]]
+    if {!$fits} continue
+    dict lappend groups [get_full_name [get_nets -of_objects $clock_pin]] [get_full_name $clock_pin]
+  }
+  if {![dict size $groups]} { return 0 }
+  open_rows $block
+  set touched {}
+  set count 0
+  dict for {net all_pins} $groups {
+    lappend touched $net
+    for {set first 0} {$first < [llength $all_pins]} {incr first 4} {
+      set pins [lrange $all_pins $first [expr {$first + 3}]]
+      set x 0
+      set y 0
+      foreach pin $pins {
+        lassign [[sta::sta_to_db_pin [get_pins $pin]] getAvgXY] found pin_x pin_y
+        incr x $pin_x
+        incr y $pin_y
+      }
+      set location [list [expr {double($x) / [llength $pins] / $dbu}] [expr {double($y) / [llength $pins] / $dbu}]]
+      set cell [expr {[llength $pins] <= 2 ? "BUFx2_ASAP7_75t_SL" : "BUFx4_ASAP7_75t_SL"}]
+      set buffer [insert_buffer -load_pins $pins -buffer_cell $cell -location $location \
+        -buffer_name eco_skew -net_name eco_skew]
+      set_dont_touch $buffer
+      lappend touched [get_full_name [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]]
+      incr count
+    }
+  }
+  close_rows
+  puts "eco: useful skew round $round, $count delay buffers on [llength [concat {*}[dict values $groups]]] registers"
+  set report [file rootname $::env(ECO_DRC_REPORT)]_skew_$round.rpt
+  route_again $block [lsort -unique $touched] $report
+  filler_placement $::fillers
+  set report [drc_rounds $block $report skew_$round]
+  set ::report [pin_buffers $block $report]
+  return $count
+}
+for {set round 1} {$round <= 2} {incr round} {
+  if {![useful_skew_round $block $round]} break
+}
+
 # shift-mode hold at FF on the routed wires
 # The tree stage repairs shift-mode hold on estimated wires, and a few port paths still came out short on the routed
 # design (signoff-3: -0.6 ps at FF, phy_frame_port into the pull capture registers). A register input under the
