@@ -350,12 +350,9 @@ foreach entry $::macro_clock_pins {
 set fab_centre [midpoint [late_arrivals [tree_sinks $::fab_net]]]
 # The level chosen at the fast corner can still leave a macro far ahead of its domain's registers at SS, since the
 # macro's branch is mostly wire, whose delay changes little between the corners, while the registers' branches are
-# mostly cells: the write clocks of staging regfiles 2 and 3 came 60 to 95 ps ahead of the fab registers at SS and put
-# the fab skew at 94.6 ps against the 80 ps limit (route-33). So no macro clock pin may come earlier at SS than its
-# domain's latest register less a window of 60 ps, 20 ps inside the limit for the routed wires to come (the fab
-# registers' latest moved 4.2 ps from the tree to the routed design on route-33). A pin short of that gets delay
-# buffers beside its own buffer, and the repairs below put hold buffers on its data pins where the later clock needs
-# them.
+# mostly cells. So no macro clock pin may come earlier at SS than its domain's latest register less a window of 60 ps,
+# which leaves 20 ps of the trunk's 80 ps skew limit for the routed wires. A pin short of that gets delay buffers
+# beside its own buffer, and the repairs below put hold buffers on its data pins where the later clock needs them.
 set macro_skew_window 60.0
 set domain_latest [dict create \
   $::fab_net [tcl::mathfunc::max {*}[late_arrivals [tree_sinks $::fab_net]]] \

@@ -72,14 +72,13 @@ if {[llength $touched]} {
 # useful skew on the routed wires
 # The longest core paths, the staged-lane compare of the start rule (staging seen_count into fetch early_ready) and the
 # aligner's staged carry, run through about 25 levels of SLVT logic into registers whose own launched paths keep 150
-# to 500 ps of setup slack, and the repairs leave them a few ps short on the routed design: route-33 read -5.8 ps here
-# after the repair above, which found no sizing or buffering that paid, and sign-off read -0.095 ps. Such a register
-# takes its clock later instead. The registers short of the 10 ps setup margin get a delay buffer ahead of their clock
-# pins, one SLVT buffer for up to 4 registers of one leaf net, sized to its load, if each register keeps 60 ps of setup
-# slack on the paths it launches and 25 ps of hold slack at its data input, at either corner, and its clock, 25 ps
-# later, stays 15 ps inside the trunk's insertion limit of 350 ps. A trial with LVT buffers and up to 8 registers a
-# buffer added 26 to 46 ps at SS and put the latest core leaf at 346.5 ps. Only the leaf nets and the new nets are routed
-# again. Shift-mode hold is repaired below, at its inputs too.
+# to 500 ps of setup slack, and the setup repair above finds no sizing or buffering on them that pays on the routed
+# design. Such a register takes its clock later instead. The registers short of the 10 ps setup margin get a delay
+# buffer ahead of their clock pins, one SLVT buffer for up to 4 registers of one leaf net, sized to its load, if each
+# register keeps 60 ps of setup slack on the paths it launches and 25 ps of hold slack at its data input, at either
+# corner, and its clock, 25 ps later, stays 15 ps inside the trunk's insertion limit of 350 ps. A buffer adds 22 to 35
+# ps at SS. Only the leaf nets and the new nets are routed again. Shift-mode hold is repaired below, at the registers'
+# scan inputs too.
 proc useful_skew_round {block round} {
   set dbu [$block getDbUnitsPerMicron]
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
