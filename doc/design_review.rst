@@ -661,10 +661,9 @@ that test or run exists and passes.
        550 ps bound there failed by 63.6 ps on the staging lane table
        reads, which a pointer covers.
      - sign-off slack and exceptions; clock skew by the trunk report
-     - closed: signoff-16 slack and exceptions pass on route-30 (about 265
-       ps on the pointer paths on route-28); the skew targets that the
-       bound relies on were missed on route-30 at macro clock pins and csr
-       leaves, not at the pointer registers (``runs/route-30.rst``)
+     - closed: signoff-20 slack and exceptions pass on route-34, and the
+       trunk report reads 61.9 ps of ``core_clk`` skew and 61.8 ps of
+       ``fab_clk`` skew on the same layout (``runs/route-34.rst``)
    * - W8
      - ``make buffers`` passed at up to 8,500 hold buffers while the README
        and the release notes gave 6,000 as the limit.

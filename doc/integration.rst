@@ -7,8 +7,8 @@ functional clocks and a scan clock, and has one supply pair and 659 signal
 pins on its south, north and west edges. This manual gives what the chip
 needs to place, connect, time, power and test the block. The ports and their
 protocols are defined in the Balloch-DSF interface specification and the
-block's structure in the Balloch-DSF design plan. Figures marked route-27
-are those of that layout, the one of release 1.2, and the views of each
+block's structure in the Balloch-DSF design plan. Figures marked route-34
+are those of that layout, the one of release 1.3, and the views of each
 build give them again.
 
 Outline and layers
@@ -53,9 +53,9 @@ for hold on every clock. The jitter of the chip's clocks at the block's pins
 must stay within them.
 
 Each clock has its own tree inside the block, and ``core_clk`` has a
-regionally gated trunk. On route-27 at SS the leaves see ``core_clk`` 272.4
-to 346.1 ps after its pin, ``fab_clk`` 208.7 to 266.5 ps after its pin and
-``csr_clk`` 358.6 to 380.9 ps after the ``core_clk`` pin (Balloch-DSF clock
+regionally gated trunk. On route-34 at SS the leaves see ``core_clk`` 272.3
+to 334.2 ps after its pin, ``fab_clk`` 200.5 to 262.3 ps after its pin and
+``csr_clk`` 394.3 to 399.0 ps after the ``core_clk`` pin (Balloch-DSF clock
 trunk and idle power report). The timing models carry these insertions in
 their arcs, so chip timing with the models accounts for them.
 
@@ -69,7 +69,7 @@ Forwarded register clock
 
 The register fabric must sample and drive every ``csr_*`` port on the rising
 edge of ``csr_clk_out``. The block tunes that edge at its pin to the mean
-arrival at its own ``csr_clk`` registers (6.3 ps off on route-27 at SS), so
+arrival at its own ``csr_clk`` registers (10.7 ps off on route-34 at SS), so
 the fabric and the block launch and capture on the same edge. ``csr_clk_out``
 keeps running through a reset of any one domain and stops only while all
 three resets are asserted together.
@@ -84,7 +84,7 @@ checked at the launching edge. Flat chip timing with the block's netlist,
 SPEF and functional SDC needs neither. ``make handoff`` prints the edge for
 each corner of the build.
 
-.. list-table:: ``csr_clk_out`` edge at the pin after the ``core_clk`` pin, route-27, with the 5% derates of the SDC
+.. list-table:: ``csr_clk_out`` edge at the pin after the ``core_clk`` pin, route-34, with the 5% derates of the SDC
    :header-rows: 1
    :widths: 20 40 40
 
@@ -92,14 +92,14 @@ each corner of the build.
      - Early (ps)
      - Late (ps)
    * - SS
-     - 310.3
-     - 360.5
+     - 327.8
+     - 377.8
    * - TT
-     - 232.4
-     - 268.7
+     - 250.5
+     - 287.6
    * - FF
-     - 188.4
-     - 217.5
+     - 206.0
+     - 235.9
 
 Resets
 ------
@@ -308,7 +308,7 @@ pins stand from 4 um above the staging regfiles to the north corner, and the
 scan, test and reset pins below 4 um under them. Each pin is a 0.024 x
 0.084 um shape at the edge.
 
-.. list-table:: Pins, route-27
+.. list-table:: Pins, route-34
    :header-rows: 1
    :widths: 10 8 8 26 48
 
@@ -325,18 +325,18 @@ scan, test and reset pins below 4 um under them. Each pin is a 0.024 x
    * - north
      - M5
      - 364
-     - x 10.0 to 121.3 um
-     - ``fab_clk`` (x 121.3 um), ``tm_*`` (``tm_read_data`` x 46.7 to 97.4
+     - x 16.2 to 121.3 um
+     - ``fab_clk`` (x 121.3 um), ``tm_*`` (``tm_read_data`` x 46.7 to 95.8
        um)
    * - west
      - M4
      - 115
      - y 85.2 to 197.5 um
-     - ``csr_*`` but ``csr_rst_n``, with ``csr_clk_out`` (y 159.7 um)
+     - ``csr_*`` but ``csr_rst_n``, with ``csr_clk_out`` (y 193.5 um)
    * - west
      - M4
      - 22
-     - y 2.3 to 43.5 um
+     - y 10.7 to 43.5 um
      - ``scan_clk``, ``scan_en``, ``scan_in``, ``scan_out``, ``test_mode``,
        ``core_rst_n``, ``fab_rst_n``, ``csr_rst_n``
 
@@ -358,12 +358,12 @@ abstract blocking M1 to M7 over the die, the chip grid reaches the straps at
 those two edges, with M6 straps of its own at the same heights.
 
 The block's own static IR drop is limited to 2.5% of the supply on each rail
-(design plan, Routing and power). Sign-off measured 0.75% (5.25 mV) on the
-worse rail, VSS (run record signoff-14, run signoff-15), with every M6 pin shape held at the
-ideal supply and the macros at their estimated power. The drop of the chip's
+(design plan, Routing and power). Sign-off measured 0.66% (4.61 mV) on the
+worse rail, VSS (run signoff-20 on route-34), with every M6 pin shape held
+at the ideal supply and the macros at their estimated power. The drop of the chip's
 grid up to the block's edges, and along the M6 straps from where the chip
 feeds them, adds to these figures, and the chip must keep the sum within its
-own budget. The power figure of the same sign-off is 104.1 mW at TT on the
+own budget. The power figure of the same sign-off is 104.5 mW at TT on the
 workload run, of which the macros' share is an estimate.
 
 Scan
@@ -387,7 +387,7 @@ inverting output, so a chain with an odd number of flops returns its data
 inverted. The stitching lines of the placement log give the length, trees
 and end flops of each chain.
 
-.. list-table:: Chains, route-27
+.. list-table:: Chains, route-34
    :header-rows: 1
    :widths: 14 46 20 20
 
@@ -397,27 +397,27 @@ and end flops of each chain.
      - Lockup latches
    * - 0 to 3
      - ``core_clk`` segmentation
-     - 3,398, 3,399, 3,399, 3,399
+     - 3,425, 3,425, 3,426, 3,425
      - none
    * - 4
      - ``core_clk`` segmentation, descriptor holding
-     - 3,399
+     - 3,425
      - 1
    * - 5
      - ``core_clk`` descriptor holding, staging read
-     - 3,399
+     - 3,426
      - 1
    * - 6
      - ``core_clk`` staging read, counters, lookup, translation
-     - 3,399
+     - 3,425
      - 3
    * - 7
      - ``core_clk`` translation and ungated branch, every ``fab_clk`` tree
        (the 16 lane table gates among them), ``csr_clk``
-     - 3,399
+     - 3,426
      - 29
 
-A load or unload of the chains takes 3,399 ``scan_clk`` cycles, 17.0 us at
+A load or unload of the chains takes 3,426 ``scan_clk`` cycles, 17.1 us at
 200 MHz.
 
 The shift mode budgets are 2000 ps in and out on every port against

@@ -1,21 +1,17 @@
 Balloch-DSF release 1.3
 =======================
 
-Release 1.3 is the layout of run route-33, whose design and flow are those
-of commit 857adfe; later commits change documents, the testbench, the
-floorplan check's bound and the record only. Route-33 is ``make final`` in
-the working checkout at the default of 4 threads: route-32 (commit 3ef2446)
-from an empty build folder, then route-33 from the clock tree on, after a
-flow change to the fab clock balance. Signoff-19 (``make signoff
-SIGNOFF_ARGS="--record -j 8"`` at commit 3f77af3) judged it, renewed
-``runs/signoff.csv`` and ran the project's own checks on the same layout.
-With the command's default of one job a core, two earlier runs on this 47 GB
-machine were killed for lack of memory. No ``--release`` run was made. The
-release is **not signed off**.
-
-Route-30, the first release 1.3 layout (commit 794a61f, signoff-16), is
-superseded: it left review row W6 open and missed trunk and hold buffer
-targets (``runs/route-30.rst``).
+Release 1.3 is the layout of run route-34: the RTL of commit 857adfe with
+the flow of commit f6d702f (commit bd54ab6 changes only that flow's
+comments). Route-34 is ``make final`` in the working checkout at the default
+of 4 threads, from the placement of route-32 (``runs/route-32.rst``), which
+nothing since has changed. Signoff-20 (``make signoff SIGNOFF_ARGS="--record
+-j 8"`` at commit 5b77a78) judged it, renewed ``runs/signoff.csv`` and ran
+the project's own checks on the same layout. With the command's default of
+one job a core, sign-off runs on this 47 GB machine were killed for lack of
+memory. No ``--release`` run was made. The verdict is SIGNOFF OPEN on the
+pending mutant row and two pending goals, so the release is **not signed
+off**.
 
 What changed against release 1.2
 --------------------------------
@@ -49,11 +45,16 @@ project's testbench that fails on the RTL before its mend and passes now
   run ``byte_underrun``).
 * The core-side Gray pointers into their ``fab_clk`` synchronizers are
   bounded to 550 ps (W7), and ``make buffers`` holds the 6,000 limit (W8).
-* Flow: each macro clock is timed to the core registers that launch into
-  it (``runs/route-31.rst``), and the fab registers without a gate take
-  their delay step from the second buffer on (``runs/route-32.rst``).
+* Flow: each macro clock is timed to the registers of its own clock that
+  launch into it (``runs/route-31.rst``), and the fab registers without a
+  gate take their delay step from the second buffer on
+  (``runs/route-32.rst``).
+* Flow: no macro clock pin comes more than 60 ps ahead of its domain's
+  latest register at SS, and the ECO stage gives registers short of setup
+  on the routed design a later clock where the paths they launch have
+  room (``runs/route-34.rst``).
 * The floorplan check bounds the starting utilization at 71%, since the
-  byte-position datapath brings it to 70.4% and route-33 routed clean
+  byte-position datapath brings it to 70.4% and the layout routes clean
   there.
 
 .. list-table::
@@ -61,7 +62,7 @@ project's testbench that fails on the RTL before its mend and passes now
 
    * - Figure
      - Release 1.2 (route-27)
-     - Release 1.3 (route-33)
+     - Release 1.3 (route-34)
    * - ``bench_idle_gbps`` (at most 1.6)
      - 0.07 Gb/s
      - 0.07 Gb/s
@@ -70,40 +71,40 @@ project's testbench that fails on the RTL before its mend and passes now
      - 155.64 Gb/s
    * - setup, func, SS / TT / FF
      - +14.9 / +145.9 / +198.0 ps
-     - -0.1, miss / +136.4 / +190.3 ps
+     - +11.6 / +140.2 / +196.7 ps
    * - hold, func, SS / TT / FF
      - +23.7 / +16.2 / +6.7 ps
-     - +22.6 / +16.4 / +9.0 ps
+     - +21.4 / +15.1 / +9.1 ps
    * - setup, shift, SS / TT / FF
      - +2,173.9 / +2,240.8 / +2,276.9 ps
-     - +2,099.2 / +2,191.9 / +2,232.1 ps
+     - +2,095.3 / +2,190.7 / +2,245.3 ps
    * - hold, shift, SS / TT / FF
      - +9.2 / +9.9 / +6.7 ps
-     - +8.5 / +13.2 / +7.3 ps
+     - +7.2 / +9.6 / +9.1 ps
    * - ``cell_area_um2`` (goal at most 21,700)
      - 21,697 um2
-     - 22,466 um2, miss
+     - 22,445 um2, miss
    * - ``power_mw`` (goal at most 103.8)
      - 104.06 mW, miss
-     - 104.52 mW, miss
+     - 104.50 mW, miss
    * - static IR drop, worse rail
      - 0.75% (VSS)
      - 0.66% (VSS)
    * - hold buffers, all / on scan links (at most 6,000 / 2,500)
      - 5,019 / 1,698
-     - 4,654 / 1,779
+     - 4,570 / 1,767
    * - leaf insertion, core / fab / csr (at most 350 / 350 / 420 ps)
      - 346.1 / 266.5 / 380.9 ps
-     - 317.8 / 264.3 / 399.3 ps
+     - 334.2 / 262.3 / 399.0 ps
    * - skew, core / fab / csr (at most 80 ps)
      - 73.7 / 57.7 / 22.3 ps
-     - 48.7 / 94.6, miss / 5.9 ps
+     - 61.9 / 61.8 / 4.7 ps
    * - SLVT share of cells (at most 32%)
      - 10.97%
-     - 17.36%
+     - 16.02%
    * - idle power, share of full load (at most 15%)
      - 9.24%
-     - 10.36%
+     - 10.23%
    * - global route, gcell edges over capacity
      - 1, miss
      - 0
@@ -115,45 +116,34 @@ project's testbench that fails on the RTL before its mend and passes now
      - 100% of 1,681 lines and 523 branches
    * - synthesized / placed cells
      - 126,653 / 143,012
-     - 132,209 / 150,633
+     - 132,209 / 150,868
 
 Verdict
 -------
 
 .. code-block:: text
 
-   FAIL  slack        47 of 48 items passed, 891 s
-           fail setup/func/SS: -9.5e-05 ns (at least 0), u_frame_path.u_staging.seen_count[11][2]$_DFFE_PP_/QN to u_frame_path.u_fetch.early_ready_late[11]$_DFF_P_/D; 1 of 55930 endpoints miss, by 9.5e-05 ns in all
-   OPEN  mutants      1 of 2 items passed, 2601 s
+   PASS  slack        48 of 48 items passed, 1304 s
+   OPEN  mutants      1 of 2 items passed, 2810 s
+           fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent) [open: tool: ...]
    OPEN  goals        4 of 6 items passed, 0 s
-   SIGNOFF FAIL balloch_dsf (not signed off): 25 passed; failed: slack; open: mutants, goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN balloch_dsf (not signed off): 26 passed; open: mutants, goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 Every other check passed, among them crossings, bench, coverage, gatesim,
-equiv, rtl, clocks, drc, lvs and ir (``runs/route-32.rst``). The setup miss
-now stands in ``signoff/pending`` with its cause, beside the two goals and
-the mutant ``tool:`` row, so the same layout would give SIGNOFF OPEN. The
-project's own checks pass for the floorplan (70.4% starting utilization),
-four-state, hand-off, SLVT, idle power, scan shift (8 chains of at most
-3,426 flops, 34 lockup latches), hold buffers and global route. The trunk
-report misses the fab skew.
+equiv, rtl, clocks, drc, lvs and ir. The project's own checks pass for the
+floorplan (70.4% starting utilization), the trunk report, four-state,
+hand-off, SLVT, idle power, scan shift (8 chains of at most 3,426 flops, 34
+lockup latches), hold buffers and global route.
 
 Open items
 ----------
 
-* Setup at SS misses by 0.095 ps on one endpoint, the staged-lane compare
-  of the start rule. The flow's own timing after the ECO stage read it as
-  met, and no ECO on the sign-off parasitics was run.
-* ``fab_clk`` skew 94.6 ps against 80. The early leaves are the write
-  clock pins of staging register files 2 and 3 (173.2 and 169.7 ps at SS),
-  which the flow hangs at the tree level that meets the macros' input hold
-  without buffers. Hanging them later, at the cost of hold buffers on their
-  write data pins, was not run.
-* ``cell_area_um2`` 22,466 um2 against the goal of 21,700, most of the
+* ``cell_area_um2`` 22,445 um2 against the goal of 21,700, most of the
   growth from the byte-position datapath of W6. Not recovered.
-* ``power_mw`` 104.52 mW against the goal of 103.8, 68.1 mW of it in
+* ``power_mw`` 104.50 mW against the goal of 103.8, 68.1 mW of it in
   macros. Gating the record RAMs' clocks was not tried.
-* Hold buffers on ``core_clk`` into ``csr_clk`` paths number 728, against
-  the README's target of at most 200, and 126 stand on macro pins, where
+* Hold buffers on ``core_clk`` into ``csr_clk`` paths number 740, against
+  the README's target of at most 200, and 125 stand on macro pins, where
   the target is none.
-* Mutants: 24 of 30. Survivor 1 is new and argued equivalent, the others
-  are those of release 1.2 (``signoff/pending``).
+* Mutants: 24 of 30. Survivor 1 is argued equivalent, the others are those
+  of release 1.2 (``signoff/pending``).

@@ -62,3 +62,5 @@ route-33,857adfe,routed and ECO (release 1.3 build),-0.1,0,+7.3 (shift FF),0 gce
 signoff-17,375fb82,full sign-off (--record),not judged,,not judged,,,,,244.404 x 195.480,layout of route-33; killed by the kernel for lack of memory after 35 minutes with a CI rehearsal beside it; judged nothing
 signoff-18,3f77af3,full sign-off (--record),not judged,,not judged,,,,,244.404 x 195.480,layout of route-33; killed by the kernel for lack of memory (sign-off process 13.1 GB) after 6 minutes; judged nothing
 signoff-19,3f77af3,record and full sign-off (--record -j 8),-0.1,0,+7.3,0 gcell edges over capacity,0,150633,22466,244.404 x 195.480,layout of route-33; SIGNOFF FAIL (25 passed; failed: slack setup/func/SS -0.095 ps on one endpoint; open: mutants 24 of 30 pending tool: row and goals cell_area_um2 22466 and power_mw 104.52); renews runs/signoff.csv; IR 0.66%; coverage 100% of 1681 lines and 523 branches
+route-34,f6d702f,routed and ECO (release 1.3 build),+11.6,0,+7.2 (shift SS),0 gcell edges over capacity,0,150868,22445,244.404 x 195.480,make final from the placement of route-32; macro clock floor 60 ps under the domain's latest register (staging regfiles 2 and 3 write clocks and fragment record 0 one delay buffer each) and ECO useful skew (28 SLVT buffers on 61 registers); trunk core 334.2 ps and skew 61.9 ps; fab skew 61.8 ps; csr leaves 399.0 ps; 4570 hold buffers (1767 scan links; 740 core into csr; 125 macro pins); SLVT 16.02%; idle power 10.23%; tree-stage useful skew trials ended -84.7 and -76.1 ps at the tree and were dropped (runs/route-34.rst)
+signoff-20,5b77a78,record and full sign-off (--record -j 8),+11.6,0,+7.2,0 gcell edges over capacity,0,150868,22445,244.404 x 195.480,layout of route-34; SIGNOFF OPEN (26 passed; none failed; open: mutants 24 of 30 pending tool: row and goals cell_area_um2 22445 and power_mw 104.50); renews runs/signoff.csv; IR 0.66%; coverage 100% of 1681 lines and 523 branches

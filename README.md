@@ -12,8 +12,9 @@ port are sent from a result queue.
 
 ![Floorplan of balloch_dsf by clock region](doc/images/balloch_dsf_regions.png)
 
-The picture is the routed layout of run route-33, the release 1.3 build
-(commit 857adfe), drawn by `make picture-regions`: macros named, registers
+The picture is the routed layout of run route-34, the release 1.3 build
+(RTL of commit 857adfe, flow of commit f6d702f), drawn by `make
+picture-regions`: macros named, registers
 coloured by clock region (the ungated core_clk branch in red), pins at the
 die edge, no wires. The translation table stands on the east edge, the
 lookup banks north-east, the fragment-state RAMs south-east and the staging
@@ -21,47 +22,47 @@ register files in the centre.
 
 ## Targets and results
 
-The figures below are release 1.3's, from route-33, the layout of commit
-857adfe built with `make final` in the working checkout at the default of 4
-threads (route-32 from an empty build folder, then route-33 from the clock
-tree on). The sign-off command judged it in signoff-19 (`make signoff
-SIGNOFF_ARGS="--record -j 8"` at commit 3f77af3), which also ran the
+The figures below are release 1.3's, from route-34, the RTL of commit
+857adfe with the flow of commit f6d702f, built with `make final` in the
+working checkout at the default of 4 threads from the placement of route-32.
+The sign-off command judged it in signoff-20 (`make signoff
+SIGNOFF_ARGS="--record -j 8"` at commit 5b77a78), which also ran the
 project's own checks on the same layout (`doc/release-1.3.rst`,
-`runs/route-32.rst`). Release 1.2's figures (route-27, signoff-15) are
+`runs/route-34.rst`). Release 1.2's figures (route-27, signoff-15) are
 beside them; release 1.1's are in `doc/release-1.1.rst`.
 
 | Target | Limit | Release 1.3 | Release 1.2 | Run |
 |---|---|---|---|---|
-| Delivered rate (`bench_out_gbps`) | at least 159.25 Gb/s | 159.25 Gb/s | 159.25 Gb/s | signoff-19 bench |
-| Payload rate, every port backlogged (`bench_payload_gbps`) | none; about 155.78 Gb/s left by headers and padding (design plan) | 155.64 Gb/s | 155.83 Gb/s | signoff-19 bench |
-| Idle XGEM frames in the workload window (`bench_idle_gbps`) | at most 1.6 Gb/s | 0.07 Gb/s | 0.07 Gb/s | signoff-19 bench |
-| Zero-filled bytes within the bounds | none | none; the refill queue phase of review row V8 is a sign-off phase | **miss** on 5 of seeds 1 to 8 | signoff-19 bench; runs/queue-3.rst |
-| Every rest of a frame sent, any downstream frame length | required | pass: fragments cut at any byte, one-word downstream frames in the split run (review row W6) | **miss** | signoff-19 bench; runs/fragments-2.rst |
-| Setup, func, SS / TT / FF | slack at least 0 | -0.1, **miss** (one endpoint, pending) / +136.4 / +190.3 ps | +14.9 / +145.9 / +198.0 ps | signoff-19 |
-| Hold, func, SS / TT / FF | slack at least 0 | +22.6 / +16.4 / +9.0 ps | +23.7 / +16.2 / +6.7 ps | signoff-19 |
-| Setup, shift, SS / TT / FF | slack at least 0 | +2,099.2 / +2,191.9 / +2,232.1 ps | +2,173.9 / +2,240.8 / +2,276.9 ps | signoff-19 |
-| Hold, shift, SS / TT / FF | slack at least 0 | +8.5 / +13.2 / +7.3 ps | +9.2 / +9.9 / +6.7 ps | signoff-19 |
-| Port registers' clock arrival, fab_clk at SS | within 62.5 ps of the mean | 14.2 ps (worst port group) | 20.0 ps | signoff-19 clocks |
-| Gate output insertion | at most 120 ps | 68.7 to 71.5 ps | 69.2 to 74.8 ps | route-33, trunk report |
-| Leaf insertion, core / fab / csr | at most 350 / 350 / 420 ps | 317.8 / 264.3 / 399.3 ps | 346.1 / 266.5 / 380.9 ps | route-33, trunk report |
-| Skew, core / fab / csr | at most 80 ps | 48.7 / 94.6, **miss** / 5.9 ps | 73.7 / 57.7 / 22.3 ps | route-33, trunk report |
-| `csr_clk_out` offset | at most 30 ps | 12.6 ps | 6.3 ps | route-33, trunk report |
-| core_clk flops behind a regional gate | at least 85% | 96.6% | 96.7% | route-33, trunk report |
-| Idle power at TT, standard cells | at most 15% of full load | 10.36% | 9.24% | route-33, extracted |
-| Power at TT, workload run, macros estimated (`power_mw`) | at most 103.8 mW (goal) | 104.52 mW, **miss** | 104.06 mW, **miss** | signoff-19 goals |
-| Standard cell area (`cell_area_um2`) | at most 21,700 um2 (goal) | 22,466 um2, **miss** | 21,697 um2 | signoff-19 goals |
-| Hold buffers, all / on scan links | at most 6,000 / 2,500 | 4,654 / 1,779 | 5,019 / 1,698 | route-33, `make buffers` |
-| Hold buffers, `core_clk` into `csr_clk` / on macro pins | at most 200 / none | 728, **miss** / 126, **miss** | 441, **miss** / 394 | route-33, `scripts/hold_classes.py` |
-| Global routing | no gcell edge over capacity | 0 edges | 1 edge, **miss** | route-33, `make overflow` |
-| SLVT share of cells | at most 32% | 17.36% | 10.97% | route-33 |
-| Static IR drop, worse rail | at most 2.5% | 0.66% (4.62 mV, VSS) | 0.75% | signoff-19 |
-| DRC, LVS, routing | clean | pass (the kit has no antenna rules) | pass | signoff-19 |
-| Mutants caught, all / control | at least 85% / 70% | 24 of 30, **miss** (pending `tool:` row) / 15 of 20 | 25 of 30 / 16 of 20 | signoff-19 |
-| Line and branch coverage | at least 90% | 100% of 1,681 lines and 523 branches | 100% | signoff-19 |
-| Scan shift, routed netlist | every chain | pass, 8 chains of at most 3,426 flops, 34 lockup latches | pass | route-33 |
+| Delivered rate (`bench_out_gbps`) | at least 159.25 Gb/s | 159.25 Gb/s | 159.25 Gb/s | signoff-20 bench |
+| Payload rate, every port backlogged (`bench_payload_gbps`) | none; about 155.78 Gb/s left by headers and padding (design plan) | 155.64 Gb/s | 155.83 Gb/s | signoff-20 bench |
+| Idle XGEM frames in the workload window (`bench_idle_gbps`) | at most 1.6 Gb/s | 0.07 Gb/s | 0.07 Gb/s | signoff-20 bench |
+| Zero-filled bytes within the bounds | none | none; the refill queue phase of review row V8 is a sign-off phase | **miss** on 5 of seeds 1 to 8 | signoff-20 bench; runs/queue-3.rst |
+| Every rest of a frame sent, any downstream frame length | required | pass: fragments cut at any byte, one-word downstream frames in the split run (review row W6) | **miss** | signoff-20 bench; runs/fragments-2.rst |
+| Setup, func, SS / TT / FF | slack at least 0 | +11.6 / +140.2 / +196.7 ps | +14.9 / +145.9 / +198.0 ps | signoff-20 |
+| Hold, func, SS / TT / FF | slack at least 0 | +21.4 / +15.1 / +9.1 ps | +23.7 / +16.2 / +6.7 ps | signoff-20 |
+| Setup, shift, SS / TT / FF | slack at least 0 | +2,095.3 / +2,190.7 / +2,245.3 ps | +2,173.9 / +2,240.8 / +2,276.9 ps | signoff-20 |
+| Hold, shift, SS / TT / FF | slack at least 0 | +7.2 / +9.6 / +9.1 ps | +9.2 / +9.9 / +6.7 ps | signoff-20 |
+| Port registers' clock arrival, fab_clk at SS | within 62.5 ps of the mean | 13.0 ps (worst port group) | 20.0 ps | signoff-20 clocks |
+| Gate output insertion | at most 120 ps | 68.7 to 71.5 ps | 69.2 to 74.8 ps | route-34, trunk report |
+| Leaf insertion, core / fab / csr | at most 350 / 350 / 420 ps | 334.2 / 262.3 / 399.0 ps | 346.1 / 266.5 / 380.9 ps | route-34, trunk report |
+| Skew, core / fab / csr | at most 80 ps | 61.9 / 61.8 / 4.7 ps | 73.7 / 57.7 / 22.3 ps | route-34, trunk report |
+| `csr_clk_out` offset | at most 30 ps | 10.7 ps | 6.3 ps | route-34, trunk report |
+| core_clk flops behind a regional gate | at least 85% | 96.6% | 96.7% | route-34, trunk report |
+| Idle power at TT, standard cells | at most 15% of full load | 10.23% | 9.24% | route-34, extracted |
+| Power at TT, workload run, macros estimated (`power_mw`) | at most 103.8 mW (goal) | 104.50 mW, **miss** | 104.06 mW, **miss** | signoff-20 goals |
+| Standard cell area (`cell_area_um2`) | at most 21,700 um2 (goal) | 22,445 um2, **miss** | 21,697 um2 | signoff-20 goals |
+| Hold buffers, all / on scan links | at most 6,000 / 2,500 | 4,570 / 1,767 | 5,019 / 1,698 | route-34, `make buffers` |
+| Hold buffers, `core_clk` into `csr_clk` / on macro pins | at most 200 / none | 740, **miss** / 125, **miss** | 441, **miss** / 394 | route-34, `scripts/hold_classes.py` |
+| Global routing | no gcell edge over capacity | 0 edges | 1 edge, **miss** | route-34, `make overflow` |
+| SLVT share of cells | at most 32% | 16.02% | 10.97% | route-34 |
+| Static IR drop, worse rail | at most 2.5% | 0.66% (4.61 mV, VSS) | 0.75% | signoff-20 |
+| DRC, LVS, routing | clean | pass (the kit has no antenna rules) | pass | signoff-20 |
+| Mutants caught, all / control | at least 85% / 70% | 24 of 30, **miss** (pending `tool:` row) / 15 of 20 | 25 of 30 / 16 of 20 | signoff-20 |
+| Line and branch coverage | at least 90% | 100% of 1,681 lines and 523 branches | 100% | signoff-20 |
+| Scan shift, routed netlist | every chain | pass, 8 chains of at most 3,426 flops, 34 lockup latches | pass | route-34 |
 | CI (`.ci/run`, fresh clone, empty HOME) | within 20 minutes with nothing else running | 7 passed in 14 min 53 s at 612fa06, nothing else running | 12 min 42 s | CI rehearsal |
-| Die area (`die_area_um2`) | 49,690 to 49,700 um2 | 49,695.1 um2 (248.724 x 199.800 um) | same | signoff-19 |
-| Cells (estimate 50,000) | none | 132,209 synthesized, 150,633 placed other than fill, decap and taps | 126,653 / 143,012 | signoff-19 size and placement |
+| Die area (`die_area_um2`) | 49,690 to 49,700 um2 | 49,695.1 um2 (248.724 x 199.800 um) | same | signoff-20 |
+| Cells (estimate 50,000) | none | 132,209 synthesized, 150,868 placed other than fill, decap and taps | 126,653 / 143,012 | signoff-20 size and placement |
 
 `COUNTERS_PER_PORT` is 2, the value in its range of 2 to 6 that comes
 nearest the cell estimate; no value reaches it. At 4 the design had 83,089
@@ -69,13 +70,11 @@ synthesized and 88,369 placed cells (run place-1).
 
 ## Closed and open (release 1.3)
 
-Release 1.3 is route-33, judged by signoff-19. The verdict is SIGNOFF
-FAIL: 25 checks pass, setup at SS misses by 0.095 ps on one endpoint, the
-mutant bar is open on its pending `tool:` row, and the goals `cell_area_um2`
-and `power_mw` are open on their pending rows. The setup miss now stands in
-`signoff/pending` too, so the same layout would give SIGNOFF OPEN. Only
-SIGNOFF PASS is signed off, so release 1.3 is handed over as not signed
-off. No `--release` run was made.
+Release 1.3 is route-34, judged by signoff-20. The verdict is SIGNOFF
+OPEN: 26 checks pass, none fails, the mutant bar is open on its pending
+`tool:` row, and the goals `cell_area_um2` and `power_mw` are open on their
+pending rows. Only SIGNOFF PASS is signed off, so release 1.3 is handed
+over as not signed off. No `--release` run was made.
 
 Closed in release 1.3 (`doc/design_review.rst`, rows W1 to W9, each with a
 testbench phase that fails on the RTL before its mend):
@@ -98,26 +97,24 @@ testbench phase that fails on the RTL before its mend):
   by a W6 phase).
 - The core-side Gray pointers into their `fab_clk` synchronizers are
   bounded to 550 ps (W7), and `make buffers` holds the 6,000 limit (W8).
-- The core trunk (macro clocks timed to their core launching registers,
-  `runs/route-31.rst`), the csr leaves, the hold buffer count and global
-  routing meet their targets again.
+- Setup and hold close in both modes at SS, TT and FF on the sign-off
+  parasitics, and the trunk meets every insertion and skew target, the
+  `fab_clk` skew included (macro clocks no earlier than 60 ps ahead of
+  their domain's latest register, useful skew in the ECO stage,
+  `runs/route-34.rst`); the hold buffer count and global routing meet
+  their targets.
 
 Open (each in `signoff/pending` with its cause):
 
-- Setup at SS, -0.095 ps on `seen_count[11][2]` to
-  `early_ready_late[11]`; no ECO on the sign-off parasitics was run.
-- `fab_clk` skew 94.6 ps against 80, set by the write clock pins of two
-  staging register files, which the flow hangs early to meet the macros'
-  input hold (`runs/route-32.rst`).
-- `cell_area_um2` 22,466 um2 against the goal of 21,700, and `power_mw`
-  104.52 mW against the goal of 103.8. Not recovered.
-- Hold buffers on `core_clk` into `csr_clk` paths (728) and on macro pins
-  (126) above their targets.
+- `cell_area_um2` 22,445 um2 against the goal of 21,700, and `power_mw`
+  104.50 mW against the goal of 103.8. Not recovered.
+- Hold buffers on `core_clk` into `csr_clk` paths (740) and on macro pins
+  (125) above their targets.
 - Mutants: 24 of 30 caught. Survivor 1 is new and argued equivalent; the
   probes of `tb/dsf_probes.sv` stand in for survivors 21, 22 and 29.
 - The floorplan check now bounds the starting utilization at 71% (70% up
   to release 1.2), because the byte-position datapath brings the frozen
-  outline to 70.4%; route-33 routed there with no violation.
+  outline to 70.4%; route-34 routed there with no violation.
 
 ## Earlier releases
 
@@ -129,7 +126,7 @@ arguments below; a later commit gives another layout.
 | 1.0 | 25b8df6 | `make signoff THREADS=8 SIGNOFF_ARGS=--record` (route-9, signoff-7) | SIGNOFF OPEN, one pending goal | `doc/release-1.0.rst` |
 | 1.1 | 2205af2, or bad4265 with the same design and flow | `make signoff THREADS=4 SIGNOFF_ARGS=--release` (route-16, signoff-13) | SIGNOFF FAIL, one pending goal | `doc/release-1.1.rst` |
 | 1.2 | 27ba297 | `make signoff`, then `signoff run --record` and `--release` as in `doc/release-1.2.rst` (route-27, signoff-14, signoff-15) | SIGNOFF FAIL: mutants (pending `tool:` row), goal `power_mw` | `doc/release-1.2.rst` |
-| 1.3 | 857adfe, judged at 3f77af3 | `make signoff SIGNOFF_ARGS="--record -j 8"` (route-33, signoff-19) | SIGNOFF FAIL: slack (0.095 ps, now pending); open: goals `cell_area_um2` and `power_mw`, mutants (pending `tool:` row) | `doc/release-1.3.rst` |
+| 1.3 | RTL 857adfe, flow f6d702f, judged at 5b77a78 | `make signoff SIGNOFF_ARGS="--record -j 8"` (route-34, signoff-20) | SIGNOFF OPEN: goals `cell_area_um2` and `power_mw`, mutants (pending `tool:` row) | `doc/release-1.3.rst` |
 
 ## Outline and freeze
 
@@ -142,7 +139,7 @@ slot release and result queue (review rows S3 and S7), the gated read-return
 register and the held port copy (the `power_idle` report). They raised the
 synthesized design to 124,143 cells and 19,799 um2 with scan (68.6%
 starting utilization), and the byte-position datapath of release 1.3 to
-70.4% of the frozen outline (route-33), inside the floorplan check's 71%.
+70.4% of the frozen outline (route-34), inside the floorplan check's 71%.
 
 ## Hand-off views
 
@@ -193,8 +190,8 @@ place-and-route, simulation and equivalence tools named in
 | `make buffers`, `make overflow` | hold and repair buffers of the routed layout by mode, corner, tree and load, with the hold buffer limits; global route overflow |
 
 Release 1.3's layout is `make signoff SIGNOFF_ARGS="--record -j 8"` at
-commit 857adfe or later (route-33); later commits change documents, the
-testbench and the floorplan check's bound only. The sign-off command's
+commit f6d702f or later (route-34); later commits change documents, flow
+comments and the record only. The sign-off command's
 default of one job a core ran out of memory twice on a 47 GB machine, so
 `-j 8` is given; it does not change the layout. Runs repeat exactly only at a fixed thread count, so the
 default is 4 threads (`THREADS` in `tools/tools.mk`); another count gives
