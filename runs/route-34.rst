@@ -12,6 +12,11 @@ redone because ``flow/clock_balance.tcl`` and ``flow/eco_route.tcl``
 changed. Signoff-20 (``make signoff SIGNOFF_ARGS="--record -j 8"``) judged
 it.
 
+At commit bd54ab6, which changes only the comments of the two flow files,
+``make final`` from the same placement in a second build folder gave the
+same final DEF and netlist byte for byte and the same GDS geometry
+(KLayout's LayoutDiff); the two GDS files differ only in their time stamps.
+
 Causes
 ------
 
