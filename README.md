@@ -115,6 +115,15 @@ Open (each in `signoff/pending` with its cause):
 - The floorplan check now bounds the starting utilization at 71% (70% up
   to release 1.2), because the byte-position datapath brings the frozen
   outline to 70.4%; route-34 routed there with no violation.
+- Bench weakness (`runs/bench-4.rst`): in RTL simulation `csr_clk` is
+  divided from `core_clk` by a register inside the block, so every
+  `core_clk` to `csr_clk` path delivers the value of the shared edge itself,
+  one core cycle earlier than the hardware does. A fault that changes a
+  core-side signal read by the csr logic for one core cycle ending on a
+  shared edge is not seen by the RTL bench. The end-of-run counter check
+  reads a quiet block, where a stale counter read is hidden this way; the
+  mix run also reads the counters while traffic moves them, where a stale
+  value reaches the csr registers.
 
 ## Earlier releases
 
@@ -191,7 +200,7 @@ place-and-route, simulation and equivalence tools named in
 
 Release 1.3's layout is `make signoff SIGNOFF_ARGS="--record -j 8"` at
 commit f6d702f or later (route-34); later commits change documents, flow
-comments and the record only. The sign-off command's
+comments, the record and the bench only. The sign-off command's
 default of one job a core ran out of memory twice on a 47 GB machine, so
 `-j 8` is given; it does not change the layout. Runs repeat exactly only at a fixed thread count, so the
 default is 4 threads (`THREADS` in `tools/tools.mk`); another count gives
