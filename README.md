@@ -60,7 +60,7 @@ beside them; release 1.1's are in `doc/release-1.1.rst`.
 | Mutants caught, all / control | at least 85% / 70% | 24 of 30, **miss** (pending `tool:` row) / 15 of 20 | 25 of 30 / 16 of 20 | signoff-20 |
 | Line and branch coverage | at least 90% | 100% of 1,681 lines and 523 branches | 100% | signoff-20 |
 | Scan shift, routed netlist | every chain | pass, 8 chains of at most 3,426 flops, 34 lockup latches | pass | route-34 |
-| CI (`.ci/run`, fresh clone, empty HOME) | within 20 minutes with nothing else running | 7 passed in 13 min 53 s at 97e3792, nothing else running | 12 min 42 s | CI rehearsal |
+| CI (`.ci/run`, fresh clone, empty HOME) | within 20 minutes with nothing else running | 7 passed in 22 min 32 s at 9a7c54e, nothing else running, **miss**: the check cases' clock tree stage took 16 min 40 s (14 min 2 s alone on the same machine); 13 min 53 s at 97e3792 on an earlier machine | 12 min 42 s | CI rehearsal |
 | Die area (`die_area_um2`) | 49,690 to 49,700 um2 | 49,695.1 um2 (248.724 x 199.800 um) | same | signoff-20 |
 | Cells (estimate 50,000) | none | 132,209 synthesized, 150,868 placed other than fill, decap and taps | 126,653 / 143,012 | signoff-20 size and placement |
 
@@ -115,6 +115,9 @@ Open (each in `signoff/pending` with its cause):
 - The floorplan check now bounds the starting utilization at 71% (70% up
   to release 1.2), because the byte-position datapath brings the frozen
   outline to 70.4%; route-34 routed there with no violation.
+- CI took 22 min 32 s at 9a7c54e against its 20-minute aim, most of it
+  the clock tree stage of the check cases (14 min 2 s when run alone on
+  the same machine). Not traced further.
 - Bench weakness (`runs/bench-4.rst`): in RTL simulation `csr_clk` is
   divided from `core_clk` by a register inside the block, so every
   `core_clk` to `csr_clk` path delivers the value of the shared edge itself,
